@@ -62,6 +62,11 @@ def main():
                 print(f"stage {args.name}: inputs unchanged, kept")
                 return 0
 
+    # STAGE_DRY=1 only says which stages would run, and touches nothing
+    if os.environ.get("STAGE_DRY") == "1":
+        print(f"stage {args.name}: inputs changed, would run")
+        return 0
+
     # a stale key must not survive a failed run
     if os.path.isfile(key_file):
         os.remove(key_file)

@@ -49,6 +49,54 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
   -sink_clustering_enable -macro_clustering_size 11 -macro_clustering_max_diameter 150 \
   -repair_clock_nets
 
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The tree builder moves leaf buffers out of the macros' keep-outs, and some
+# land up to 60 um from their flops (the X3 banks lie in short runs beside
+# the macro columns). Each leaf buffer goes back to the centre of its loads,
+# which puts the long wire on the branch above, where a larger buffer drives it.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set output [expr {[[$load getMaster] isSequential] ? "" : [$load findITerm Y]}]
+    if {$output ne "" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      set leaf 0
+      break
+    }
+    lassign [centre [$load getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf || [llength $xs] == 0} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [centre [$driver getBBox]] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > 10 * $dbu} {
+    $driver setLocation [expr {round($x)}] [expr {round($y)}]
+    incr moved
+  }
+}
+puts "$moved leaf buffers moved to their loads"
+detailed_placement
+
 # the clock nets that reach registers with no clock gate on the way
 proc ungated_leaves {net} {
   set leaves {}
@@ -146,10 +194,6 @@ while 1 {
   odb::dbNet_destroy $output
   set trunk [lrange $trunk 1 end]
   estimate_parasitics -placement
-}
-
-proc centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the

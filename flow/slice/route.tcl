@@ -22,13 +22,18 @@ estimate_parasitics -global_routing
 report_corners "at global route"
 report_port_skew
 
-# repairs on global route parasitics, each followed by an incremental route
-repair_design
+# Repairs on global route parasitics, each followed by an incremental route.
+# Extraction reads some slews well above these estimates, so slew and load
+# are repaired to 80% of their limits. The hold cells at the ports drive long
+# wires, so the design is repaired again after them, and hold once more.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin 15 -hold_margin 10 -repair_tns 100 -max_buffer_percent 40 -verbose
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt
