@@ -35,13 +35,17 @@ place-top:
 floorplan-check: place-slice
 	$(PYTHON) flow/check_floorplan.py build/slice
 
-# scan shift through every chain of the placed slice
-scan-shift-slice: place-slice
-	$(PYTHON) tests/scan_shift.py build/slice
+# scan shift through every chain of the routed slice
+scan-shift-slice:
+	$(MAKE) -C flow/slice final
+	$(PYTHON) tests/scan_shift.py build/slice --database build/slice/final.odb --out build/checks/scan_shift_slice
 
 # the top's chains, through each slice's four chains
-scan-shift-top: place-top place-slice
-	$(PYTHON) tests/scan_shift.py build/top
+scan-shift-top:
+	$(MAKE) -C flow/slice final
+	$(MAKE) -C flow/top final
+	$(PYTHON) tests/scan_shift.py build/top --database build/top/final.odb --slice-database build/slice/final.odb \
+		--out build/checks/scan_shift_top
 
 # no control output unknown after reset, Icarus on the RTL
 four-state:

@@ -429,6 +429,7 @@ def main():
     parser.add_argument("--netlist", type=Path, help="a netlist to simulate in place of the database")
     parser.add_argument("--chains", type=Path, help="chain list, default BUILD/scan_chains.txt")
     parser.add_argument("--slice", type=Path, help="slice build folder for a top, default BUILD/../slice")
+    parser.add_argument("--slice-database", type=Path, help="the slice's database for a top, default SLICE/place.odb")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "checks" / "scan_shift")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
@@ -466,10 +467,11 @@ def main():
     if "smm_slice" in instantiated and "smm_slice" not in modules:
         slice_build = (arguments.slice or build.parent / "slice").resolve()
         slice_chain_file = slice_build / "scan_chains.txt"
-        if not (slice_build / "place.odb").exists() or not slice_chain_file.exists():
-            fail(f"the top needs the slice's place.odb and scan_chains.txt in {slice_build}")
+        slice_database = (arguments.slice_database or slice_build / "place.odb").resolve()
+        if not slice_database.exists() or not slice_chain_file.exists():
+            fail(f"the top needs the slice's {slice_database.name} and scan_chains.txt in {slice_build}")
         slice_netlist = out / "slice_place.v"
-        write_netlist(slice_build / "place.odb", slice_netlist, out)
+        write_netlist(slice_database, slice_netlist, out)
         netlists.append(slice_netlist)
         modules = read_netlist(netlists)
         top = modules[tops[0]]

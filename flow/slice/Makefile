@@ -91,7 +91,7 @@ check: place
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: cts route final gds views
+.PHONY: cts route eco final gds views
 
 # corner libraries, extraction rules and stream settings for the stages after placement
 $(BUILD)/corners.mk: config.mk
@@ -113,8 +113,13 @@ route: cts
 		--inputs route.tcl $(SDC_INPUTS) $(FLOW)/common/open.tcl $(FLOW)/common/corners.tcl -- \
 		$(OPENROAD) route.tcl
 
-final: route
-	$(STAGE) final --after route --outputs final.odb final.def final.v \
+eco: route
+	$(STAGE) eco --after route --outputs eco.odb eco_timing.txt \
+		--inputs eco.tcl $(SDC_INPUTS) $(FLOW)/common/open.tcl $(FLOW)/common/corners.tcl -- \
+		$(OPENROAD) eco.tcl
+
+final: eco
+	$(STAGE) final --after eco --outputs final.odb final.def final.v \
 		--inputs final.tcl $(FLOW)/common/open.tcl -- \
 		$(OPENROAD) final.tcl
 

@@ -1,6 +1,6 @@
 source ../common/open.tcl
 set build $::env(SLICE_BUILD)
-read_stage $build route
+read_stage $build eco
 set block [ord::get_db_block]
 
 global_connect

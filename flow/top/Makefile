@@ -5,13 +5,14 @@
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/top
 FLOW := $(ROOT)/flow
-THREADS := 4
+THREADS := 6
 STAGE := python3 $(FLOW)/common/stage.py --build $(BUILD)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # The slice's abstract and timing views are the slice flow's own once it has
-# written them. Until then this flow writes them from the placed slice.
-SLICE_PLACED := $(ROOT)/build/slice/place.odb
+# written them. Until then this flow writes them from the slice's clock tree
+# database, or from the placed slice before that.
+SLICE_PLACED := $(firstword $(wildcard $(ROOT)/build/slice/cts.odb) $(ROOT)/build/slice/place.odb)
 ifneq ($(wildcard $(ROOT)/build/slice/views/smm_slice.lef),)
 SLICE_VIEWS ?= $(ROOT)/build/slice/views
 else
@@ -101,3 +102,47 @@ place: global
 
 clean:
 	rm -rf $(BUILD)
+
+.PHONY: cts route final gds
+
+# corner libraries, extraction rules and stream settings for the stages after placement
+$(BUILD)/corners.mk: config.mk
+	mkdir -p $(BUILD)
+	$(ORFS) print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-RCX_RULES \
+		print-GDS_FILES print-KLAYOUT_TECH_FILE print-GDS_ALLOW_EMPTY print-UTILS_DIR \
+		| sed -n 's/^\([A-Z_]*\): \(.*\)/export \1 := \2/p' > $@.tmp
+	mv $@.tmp $@
+
+include $(BUILD)/corners.mk
+
+CORNERS := corners.tcl $(FLOW)/common/corners.tcl
+
+cts: place
+	$(STAGE) 5_cts --after 4_place --outputs 5_cts.odb \
+		--inputs cts.tcl supplies.tcl $(CORNERS) $(COMMON) $(CONSTRAINTS) -- \
+		$(OPENROAD) cts.tcl
+
+route: cts
+	$(STAGE) 6_route --after 5_cts --outputs 6_route.odb \
+		--inputs route.tcl supplies.tcl $(CORNERS) $(COMMON) $(CONSTRAINTS) -- \
+		$(OPENROAD) route.tcl
+
+final: route
+	$(STAGE) 7_final --after 6_route --outputs final.odb final.def final.v final.spef \
+		--inputs final.tcl supplies.tcl $(CORNERS) $(COMMON) $(CONSTRAINTS) -- \
+		$(OPENROAD) final.tcl
+
+# The slices come from the slice's own GDS. Its SRAMs have no layout in the
+# kit, so their cells stay empty.
+SLICE_GDS := $(ROOT)/build/slice/final.gds
+
+gds: final
+	$(STAGE) 8_gds --after 7_final --outputs final.gds \
+		--inputs $(SLICE_GDS) $(GDS_FILES) $(KLAYOUT_TECH_FILE) --setting "$(TOOLS)" -- \
+		sh -c "python3 $(UTILS_DIR)/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+		--output $(BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+		--reference-dir $(BUILD) && \
+		env GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=smm_top \
+		-rd in_def=$(BUILD)/final.def -rd in_files='$(GDS_FILES) $(SLICE_GDS)' -rd seal_file= \
+		-rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+		-r $(UTILS_DIR)/def2stream.py"

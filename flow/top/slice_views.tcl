@@ -14,10 +14,16 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
+# a slice with a clock tree is timed through it, as the routed views are
+if {[llength [get_cells -quiet clkbuf_*]] > 0} {
+  set ::clock_tree_built 1
+}
+
 # The constraints are read without set_driving_cell, which the model would
 # otherwise count into every arc from the clock port.
 read_sdc $views/constraints/smm_slice_func.sdc
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 write_timing_model -library_name smm_slice_$corner -cell_name smm_slice $views/smm_slice_$corner.lib
