@@ -2,5 +2,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cell_are
 slice-place-1,434c8ec,smm_slice,placement,0,0,-7,not routed,not routed,12198,3584,21161,slice_place_1.rst
 top-place-1,ac4790a,smm_top,placement,0,0,not run,not routed,not routed,139539,not recorded,30405,top_place_1.rst
 slice-signoff-1,e029326,smm_slice,routed and signed off (FAIL: electrical slew; record),13.9 (SS),0,6.6 (FF),0,0,12198,4302,28551,slice_signoff_1.rst
-slice-eco-1,this commit,smm_slice,ECO on the routed slice (extracted repair and a second detailed route),16.7 (SS flow),0,5.4 (FF flow),0,0,12198,not recorded,not recorded,slice_eco_1.rst
-top-cts-1,this commit,smm_top,clock tree and repair,-170.5 (SS),-1401.4,-0.6 (FF),not routed,not routed,139539,not recorded,51191 with 17238 taps,top_cts_1.rst
+slice-eco-1,d7793f2,smm_slice,ECO on the routed slice (extracted repair and a second detailed route),16.7 (SS flow),0,5.4 (FF flow),0,0,12198,not recorded,not recorded,slice_eco_1.rst
+top-cts-1,d7793f2,smm_top,clock tree and repair,-170.5 (SS),-1401.4,-0.6 (FF),not routed,not routed,139539,not recorded,51191 with 17238 taps,top_cts_1.rst
+slice-signoff-2,d7793f2,smm_slice,routed after ECO and signed off (FAIL only on two stale pending rows),16.6 (SS),0,5.4 (FF),0,0,12198,4344,not recorded,slice_signoff_2.rst

@@ -17,29 +17,33 @@ AXI4-Lite register block, counters and the ends of the writeback bus.
 
 ## Status
 
-The design is **not signed off**. The slice is routed and its whole
-sign-off fails on two items only, both listed in `signoff/pending`: slew
-on 36 writeback input pins at the slow corner, and the missing row in
-`runs/signoff.csv`. DRC, LVS, timing at every corner, IR drop, equivalence,
-gate simulation, coverage and mutants pass there. The top is placed at full
-size on its designed floorplan; its clock tree, routing, GDS and sign-off
-are not done. CI (`make check`, 9 steps, about 24 minutes in a clean clone)
-runs the function checks of both levels, the slice flow through placement
-and the early sign-off of both levels.
+The design is **not signed off**. The slice is routed, repaired by a
+scripted ECO on its routed database, and streamed to GDS. Its whole
+sign-off (slice-signoff-2, commit d7793f2) passes timing at every corner,
+slew, DRC, LVS, IR drop, equivalence, gate simulation, coverage and
+mutants, and its figures are in runs/signoff.csv. It failed only on its
+two pending rows (slew, record), under which nothing fails any more; both
+rows are removed, and a repeat run is needed for the verdict.
+The top has its clock tree, and misses setup by 170 ps at SS on input
+ports after hold repair (runs/top_cts_1.rst). Its routing, GDS and
+sign-off are not done. CI (`make check`, 9 steps, about 24 minutes in a
+clean clone) runs the function checks of both levels, the slice flow
+through placement and the early sign-off of both levels.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | at least 1000 half-warps per 1000 cycles | 1000 | bench `workload`, 650e907 |
 | Export to depth-test port, row at the head | at most 8 cycles | 7 (8 at two quad lanes) | bench `workload`, `make lanes`, 650e907 |
-| Coverage, lines and branches | at least 90% | 100%, 100% | slice-signoff-1, e029326 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | slice-signoff-1, e029326 |
-| Slice setup at SS, routed, func | slack not negative | +13.9 ps | slice-signoff-1, e029326 |
-| Slice hold at FF, routed | slack not negative | +6.6 ps | slice-signoff-1, e029326 |
-| Slice static IR drop | 1.0% | 0.99% (VSS) | slice-signoff-1, e029326 |
-| Slice clock skew, port skew | 100 ps; 47 ps | 51 ps; 27.7 ps | slice-signoff-1, e029326 |
-| Slice slew | 0.32 ns | 0.372 ns on 36 pins (open) | slice-signoff-1, e029326 |
-| Slice DRC, LVS | clean | clean | slice-signoff-1, e029326 |
+| Coverage, lines and branches | at least 90% | 100%, 100% | slice-signoff-2, d7793f2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | check passed; one survivor listed (below) | slice-signoff-2, d7793f2 |
+| Slice setup at SS, routed, func | slack not negative | +16.6 ps | slice-signoff-2, d7793f2 |
+| Slice hold at FF, routed | slack not negative | +5.4 ps | slice-signoff-2, d7793f2 |
+| Slice slew | 0.32 ns | no pin over | slice-signoff-2, d7793f2 |
+| Slice static IR drop | 1.0% | 0.95% (VDD) | slice-signoff-2, d7793f2 |
+| Slice port skew, clock slew at TT | 47 ps; 60 ps | 27.2 ps; 58.5 ps | slice-signoff-2, d7793f2 |
+| Slice DRC, LVS | clean | clean | slice-signoff-2, d7793f2 |
 | Top setup at SS, func, placed, ideal clocks | WNS no worse than -47 ps | 0 (worst slack +50 ps) | top-place-1, ac4790a |
+| Top setup at SS after the clock tree | slack not negative | -170.5 ps, TNS -1401 ps (open) | top-cts-1, d7793f2 |
 | Slice cells placed | about 27,000 (estimate) | 21,161 placed, 28,551 routed | slice-place-1, slice-signoff-1 |
 | Top cells placed | about 15,000 (estimate) | 30,405 | top-place-1, ac4790a |
 | Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 53.7% placed | slice-place-1, 434c8ec |
@@ -48,8 +52,8 @@ and the early sign-off of both levels.
 | Top timing with parasitics, flat timing, skew through the hierarchy, top IR, DRC, LVS | sign-off | not run | |
 
 Every figure that involves the SRAM rests on its typical-only Liberty
-view, and the top's rest on an abstract of the placed slice, so all of them
-are estimates.
+view, and the top's rest on an abstract of the slice, so all of them are
+estimates.
 
 ## Closed and open
 
@@ -62,23 +66,39 @@ Closed:
 - Reference model and vectors (model/, tests/cases/) and the testbench
   (tb/), whose eleven runs pass at both levels with full coverage and
   every drawn mutant caught.
-- Slice flow to GDS and views (flow/slice/), top flow through placement
-  (flow/top/), early sign-off passing at both levels.
-- Own checks: scan shift through the four slice chains (on the placed
+- Slice flow to GDS and views (flow/slice/), with the ECO stage that
+  repairs the routed slice on extracted parasitics (runs/slice_eco_1.rst).
+- Top flow through the clock tree (flow/top/), early sign-off passing at
+  both levels.
+- Own checks: scan shift through the four slice chains (run on the placed
   slice), four-state reset check, lane latency, floorplan check; each seen
   to fail on a bad input.
 
 Open:
-- Slice: slew on the writeback input nets, then the recorded figures.
-- Top: clock trees, routing, GDS, views and the whole sign-off.
-- Flat timing across both levels, skew through the hierarchy, the SLVT
-  share of the whole, and the one rebudget of the slice constraint set.
-- The scan shift check on the routed slice and on the top.
-- `make signoff` names every step, but the top's stages after placement
-  are not in the repository yet, so it stops at the top.
+- Top: setup on the input ports after hold repair (runs/top_cts_1.rst),
+  then routing, GDS, views and the whole sign-off. A first global route of
+  the top's clock tree database was still in its overflow iterations after
+  an hour.
+- Flat timing across both levels and skew through the hierarchy: the
+  scripts are in tests/ (flat_timing.py, clock_skew.tcl) and have run only
+  on development databases, so no figure from them stands. The SLVT share
+  of the whole and the one rebudget of the slice constraint set wait on
+  them.
+- The scan shift check on the routed slice and on the top (`make
+  scan-shift-slice`, `make scan-shift-top` now take the routed databases);
+  not run on them yet.
+- `make signoff` names every step but stops at the top, whose route does
+  not finish.
 - The top's placed cell count (30,405) is twice the requirements'
   estimate; the design review table says why.
-- RTL freeze has not been declared.
+- RTL freeze has not been declared, because the top's port timing may
+  still call for an RTL change.
+- One drawn mutant survives the slice's bench in slice-signoff-2:
+  u_merge.x0_valid stuck at 1 at the enable of the clock gate
+  u_merge.u_x1_gate. It needs a better test.
+- The duplicates scan lists the router marker count in the slice route,
+  slice ECO and top route scripts, and the physical cell list in both
+  final scripts, as repeated code; they are not yet shared.
 
 ## Use
 
