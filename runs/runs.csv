@@ -5,3 +5,5 @@ slice-signoff-1,e029326,smm_slice,routed and signed off (FAIL: electrical slew; 
 slice-eco-1,d7793f2,smm_slice,ECO on the routed slice (extracted repair and a second detailed route),16.7 (SS flow),0,5.4 (FF flow),0,0,12198,not recorded,not recorded,slice_eco_1.rst
 top-cts-1,d7793f2,smm_top,clock tree and repair,-170.5 (SS),-1401.4,-0.6 (FF),not routed,not routed,139539,not recorded,51191 with 17238 taps,top_cts_1.rst
 slice-signoff-2,d7793f2,smm_slice,routed after ECO and signed off (FAIL only on two stale pending rows),16.6 (SS),0,5.4 (FF),0,0,12198,4344,not recorded,slice_signoff_2.rst
+flat-timing-dev-1,d7793f2,both,flat timing on the routed slice and the top after its clock tree (estimated parasitics),-173.1 (func SS),not recorded,-7.1 (func FF),not routed,not routed,not recorded,not recorded,not recorded,flat_timing_dev_1.rst
+slice-signoff-3,a6cda82,smm_slice,routed after ECO and signed off (SIGNOFF PASS),16.6 (SS),0,5.4 (FF),0,0,12198,4344,not recorded,slice_signoff_3.txt

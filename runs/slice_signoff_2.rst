@@ -29,3 +29,6 @@ simulation, coverage, mutants, crossings, constraints. The mutant check
 passed with one survivor, u_merge.x0_valid stuck at 1 at the enable of
 u_merge.u_x1_gate, which still needs a better test. Flat timing with the
 top and the scan shift check on the routed netlist were not run.
+
+The repeat run on commit a6cda82, with both rows removed, gave SIGNOFF
+PASS smm_slice with the same figures (runs/slice_signoff_3.txt).

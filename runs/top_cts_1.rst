@@ -47,4 +47,8 @@ earns hold margin, and a shorter clock latency at the top.
 
 A global route of this database was started for a first full pass of the
 top (flow/top/route.tcl, 6 threads). Its first pass left overflow, and the
-router was still in its extra iterations when this record was written.
+router was still in its extra iterations an hour later.
+
+That global route was stopped at extra iteration 39 of 50, after about an
+hour and three quarters, with overflow left. No congestion report was
+written, so the cause is not yet read from a map.

@@ -322,7 +322,18 @@ def chain_lengths(level, chain_file, slice_chain_file):
 
 def write_netlist(database, netlist, out):
     script = out / "write_netlist.tcl"
-    script.write_text(f"read_db {database}\nwrite_verilog {netlist}\n")
+    # fill and decap cells of a routed database have no model and no function
+    script.write_text(
+        f"read_db {database}\n"
+        "set physical {}\n"
+        "foreach lib [[ord::get_db] getLibs] {\n"
+        "  foreach master [$lib getMasters] {\n"
+        "    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {\n"
+        "      lappend physical [$master getName]\n"
+        "    }\n"
+        "  }\n"
+        "}\n"
+        f"write_verilog -remove_cells $physical {netlist}\n")
     run(["openroad", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit", str(script)],
         out / f"{netlist.stem}.log")
 

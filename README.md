@@ -17,13 +17,11 @@ AXI4-Lite register block, counters and the ends of the writeback bus.
 
 ## Status
 
-The design is **not signed off**. The slice is routed, repaired by a
-scripted ECO on its routed database, and streamed to GDS. Its whole
-sign-off (slice-signoff-2, commit d7793f2) passes timing at every corner,
-slew, DRC, LVS, IR drop, equivalence, gate simulation, coverage and
-mutants, and its figures are in runs/signoff.csv. It failed only on its
-two pending rows (slew, record), under which nothing fails any more; both
-rows are removed, and a repeat run is needed for the verdict.
+The design is **not signed off**; the slice is. The slice is routed,
+repaired by a scripted ECO on its routed database, and streamed to GDS.
+Its whole sign-off gives **SIGNOFF PASS smm_slice** (slice-signoff-3, on
+commit a6cda82 with no pending row; excerpt in runs/slice_signoff_3.txt),
+with the figures of runs/signoff.csv.
 The top has its clock tree, and misses setup by 170 ps at SS on input
 ports after hold repair (runs/top_cts_1.rst). Its routing, GDS and
 sign-off are not done. CI (`make check`, 9 steps, about 24 minutes in a
@@ -49,7 +47,7 @@ through placement and the early sign-off of both levels.
 | Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 53.7% placed | slice-place-1, 434c8ec |
 | Top die | about 188 x 710 um | 192.9 x 723.3 um | top-place-1, ac4790a |
 | SLVT share | at most 28% | slice 11.4%, top 6.5% (placed) | slice-place-1, top-place-1 |
-| Top timing with parasitics, flat timing, skew through the hierarchy, top IR, DRC, LVS | sign-off | not run | |
+| Top timing with parasitics, flat timing, skew through the hierarchy, top IR, DRC, LVS | sign-off | not run on a routed top; flat timing on estimates only | flat-timing-dev-1 |
 
 Every figure that involves the SRAM rests on its typical-only Liberty
 view, and the top's rest on an abstract of the slice, so all of them are
@@ -70,23 +68,25 @@ Closed:
   repairs the routed slice on extracted parasitics (runs/slice_eco_1.rst).
 - Top flow through the clock tree (flow/top/), early sign-off passing at
   both levels.
-- Own checks: scan shift through the four slice chains (run on the placed
-  slice), four-state reset check, lane latency, floorplan check; each seen
-  to fail on a bad input.
+- Own checks: scan shift through the four slice chains (on the routed
+  slice after its ECO: 5,367 flops, PASS in 97 s), four-state reset
+  check, lane latency, floorplan check; each seen to fail on a bad input.
+- Flat timing and skew through the hierarchy (tests/flat_timing.py,
+  `make flat-timing`), seen to stop on five bad inputs
+  (runs/flat_timing_dev_1.rst).
 
 Open:
 - Top: setup on the input ports after hold repair (runs/top_cts_1.rst),
   then routing, GDS, views and the whole sign-off. A first global route of
   the top's clock tree database was still in its overflow iterations after
   an hour.
-- Flat timing across both levels and skew through the hierarchy: the
-  scripts are in tests/ (flat_timing.py, clock_skew.tcl) and have run only
-  on development databases, so no figure from them stands. The SLVT share
-  of the whole and the one rebudget of the slice constraint set wait on
-  them.
-- The scan shift check on the routed slice and on the top (`make
-  scan-shift-slice`, `make scan-shift-top` now take the routed databases);
-  not run on them yet.
+- Flat timing has run only with the top after its clock tree and its
+  parasitics estimated (runs/flat_timing_dev_1.rst): setup -173 ps at SS
+  on a clk to aclk path in the top, hold -7.1 ps at FF on the export
+  inputs of every slice, aclk skew 165 ps from the two AXI reset
+  synchronizer flops. No figure from it stands until the top is routed,
+  and the one rebudget of the slice constraint set waits on that run.
+- The scan shift check on the top (`make scan-shift-top`), not run.
 - `make signoff` names every step but stops at the top, whose route does
   not finish.
 - The top's placed cell count (30,405) is twice the requirements'
