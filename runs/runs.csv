@@ -7,3 +7,4 @@ top-cts-1,d7793f2,smm_top,clock tree and repair,-170.5 (SS),-1401.4,-0.6 (FF),no
 slice-signoff-2,d7793f2,smm_slice,routed after ECO and signed off (FAIL only on two stale pending rows),16.6 (SS),0,5.4 (FF),0,0,12198,4344,not recorded,slice_signoff_2.rst
 flat-timing-dev-1,d7793f2,both,flat timing on the routed slice and the top after its clock tree (estimated parasitics),-173.1 (func SS),not recorded,-7.1 (func FF),not routed,not routed,not recorded,not recorded,not recorded,flat_timing_dev_1.rst
 slice-signoff-3,a6cda82,smm_slice,routed after ECO and signed off (SIGNOFF PASS),16.6 (SS),0,5.4 (FF),0,0,12198,4344,not recorded,slice_signoff_3.txt
+top-cts-2,d7793f2,smm_top,clock tree and repair; global route stopped with overflow 37376,-36.8 (SS),-92.5,10.6 (FF),37376 (3 iterations),not routed,139539,not recorded,53543 with taps,top_cts_2.rst

@@ -22,8 +22,9 @@ repaired by a scripted ECO on its routed database, and streamed to GDS.
 Its whole sign-off gives **SIGNOFF PASS smm_slice** (slice-signoff-3, on
 commit a6cda82 with no pending row; excerpt in runs/slice_signoff_3.txt),
 with the figures of runs/signoff.csv.
-The top has its clock tree, and misses setup by 170 ps at SS on input
-ports after hold repair (runs/top_cts_1.rst). Its routing, GDS and
+The top has its clock tree, and misses setup by 36.8 ps at SS on five
+raster inputs (runs/top_cts_2.rst). Its global route overflows beside
+the spine at mid-height. Its routing, GDS and
 sign-off are not done. CI (`make check`, 9 steps, about 24 minutes in a
 clean clone) runs the function checks of both levels, the slice flow
 through placement and the early sign-off of both levels.
@@ -41,7 +42,7 @@ through placement and the early sign-off of both levels.
 | Slice port skew, clock slew at TT | 47 ps; 60 ps | 27.2 ps; 58.5 ps | slice-signoff-2, d7793f2 |
 | Slice DRC, LVS | clean | clean | slice-signoff-2, d7793f2 |
 | Top setup at SS, func, placed, ideal clocks | WNS no worse than -47 ps | 0 (worst slack +50 ps) | top-place-1, ac4790a |
-| Top setup at SS after the clock tree | slack not negative | -170.5 ps, TNS -1401 ps (open) | top-cts-1, d7793f2 |
+| Top setup at SS after the clock tree | slack not negative | -36.8 ps, TNS -92.5 ps (open) | top-cts-2, d7793f2 |
 | Slice cells placed | about 27,000 (estimate) | 21,161 placed, 28,551 routed | slice-place-1, slice-signoff-1 |
 | Top cells placed | about 15,000 (estimate) | 30,405 | top-place-1, ac4790a |
 | Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 53.7% placed | slice-place-1, 434c8ec |
@@ -76,10 +77,10 @@ Closed:
   (runs/flat_timing_dev_1.rst).
 
 Open:
-- Top: setup on the input ports after hold repair (runs/top_cts_1.rst),
-  then routing, GDS, views and the whole sign-off. A first global route of
-  the top's clock tree database was still in its overflow iterations after
-  an hour.
+- Top: setup on five raster inputs (-36.8 ps) and a global route that
+  overflows (37,376, 71% in gcells of no capacity beside the spine over
+  slices 1, 2, 5 and 6), which needs a floorplan change and its review
+  (runs/top_cts_2.rst); then routing, GDS, views and the whole sign-off.
 - Flat timing has run only with the top after its clock tree and its
   parasitics estimated (runs/flat_timing_dev_1.rst): setup -173 ps at SS
   on a clk to aclk path in the top, hold -7.1 ps at FF on the export
