@@ -6,7 +6,7 @@ THREADS ?= 8
 # signoff rebuilds every level to GDS, runs the sign-off command and the own
 # checks; run it with -k so that one failure does not hide the next
 .PHONY: signoff signoff-slice signoff-top
-.PHONY: check vectors model synth-slice place-slice synth-top place-top floorplan-check scan-shift-slice scan-shift-top flat-timing four-state lanes clean
+.PHONY: check vectors model synth-slice place-slice synth-top place-top floorplan-check scan-shift-slice scan-shift-top scan-inputs flat-timing four-state lanes clean
 
 # the landing checks, as CI runs them
 check:
@@ -55,13 +55,19 @@ four-state:
 lanes:
 	$(PYTHON) tests/lanes/run.py
 
-signoff: signoff-slice four-state lanes scan-shift-slice signoff-top scan-shift-top flat-timing
+signoff: signoff-slice four-state lanes scan-shift-slice signoff-top scan-shift-top scan-inputs flat-timing
 
 # both levels flat in OpenSTA, each slice instance with its own parasitics
 flat-timing:
 	$(MAKE) -C flow/slice final
 	$(MAKE) -C flow/top final
 	$(PYTHON) tests/flat_timing.py
+
+# proof of the functional-mode false path from the top's scan inputs
+scan-inputs:
+	$(MAKE) -C flow/slice final
+	$(MAKE) -C flow/top final
+	$(PYTHON) tests/scan_inputs.py
 
 signoff-slice:
 	$(MAKE) -C flow/slice views gds

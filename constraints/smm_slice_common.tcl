@@ -18,10 +18,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # outer edge: shader core and depth-test unit
+# The hold budget of the outer inputs is 20 ps below the mean arrival, since
+# flat timing at FF found them 8.5 ps short at 0 (the one rebudget).
 set outer_inputs [get_ports {export_valid export_data[*] retire_ready}]
 set outer_outputs [get_ports {export_ready export_alloc retire_valid retire_data[*]}]
 set_input_delay {*}$outside -max 450 $outer_inputs
-set_input_delay {*}$outside -min 0 $outer_inputs
+set_input_delay {*}$outside -min -20 $outer_inputs
 set_output_delay {*}$outside -max 450 $outer_outputs
 set_output_delay {*}$outside -min 0 $outer_outputs
 

@@ -190,16 +190,15 @@ interface.
        has 47 of the counters' reset pins at 0.335 ns against the 0.32 ns
        slew limit at FF.
      - serious
-     - Open, the slew closed. The flow's repairs split every net above
-       32 loads, and the delay cells are kept out of them (an HB3 used as
-       a fanout buffer on this net left setup at -48.5 ps). On the second
-       routed top no pin is over the slew limit and setup passes
-       (top-signoff-4: +17.9 ps overall), but a development build of the
-       same scripts with another scan order missed setup by 30.5 ps on this
-       path, through BUFx2 fanout buffers of 32 loads each. The path has no
-       margin to rely on: the last stage of the reset delay is still to be
-       copied once for each end and placed in the counters' and the
-       distributor's regions.
+     - Fixed in the flow. The clock tree stage takes every net above 32
+       loads, counted through its buffers, and rebuilds it as a tree: one
+       BUFx4f for each group of at most 20 nearby loads, then one BUFx6f
+       for each group of at most 8, until the net drives 8 or fewer. The
+       control reset became two levels over 592 loads. The stock repair
+       against the fanout limit had made chains of BUFx2 buffers with 32
+       loads each, about 420 ps deep, which missed setup by 30.5 ps in one
+       build and passed in another. The delay cells stay out of those
+       repairs.
      - sign-off electrical group, flat timing of the reset paths, bench run
        ``core_reset``
    * - 18
@@ -212,10 +211,11 @@ interface.
        472 ps input budget, since the slice's timing view keeps a setup arc
        on that pin whatever ``scan_en`` holds.
      - minor
-     - Open. Either the scan ports move beside their slices (an interface
-       change), or each chain enters its slice from the port and the
-       functional mode drops the setup check from ``scan_in[0]`` to
-       ``scan_in[7]``, with a check of the slice netlist that those inputs
-       reach only scan inputs of flops whose enable is ``scan_en``.
-     - sign-off equiv and rtl groups of the top, scan shift through the
-       top's chains
+     - Fixed. Each chain enters its slice straight from its scan input, as
+       the RTL connects it, and the north strip's flops close the chains.
+       The functional mode drops the setup check from ``scan_in[0]`` to
+       ``scan_in[7]``, and ``make scan-inputs`` checks in both routed
+       netlists that those inputs reach only scan inputs of flops whose
+       enable is ``scan_en``.
+     - sign-off equiv and rtl groups of the top, ``make scan-inputs``,
+       scan shift through the top's chains

@@ -106,8 +106,8 @@ Scan
 
 The block has nine chains behind ``scan_en``, ``scan_in[8:0]`` and
 ``scan_out[8:0]`` at the north edge of the spine. Chains 0 to 7 are on
-``clk``. Chain k runs through part of the top's ``clk`` flops and then the
-four chains of slice k, about 5,700 flops in all. Chain 8 is on ``aclk`` and
+``clk``. Chain k runs through the four chains of slice k and then part of
+the top's ``clk`` flops, about 5,700 flops in all. Chain 8 is on ``aclk`` and
 holds the register block's flops, about 200. At the 100 MHz shift rate one
 load of the longest chain takes about 57 us. ``scan_en`` also holds every
 clock gate open. Chains never mix the two clocks.

@@ -229,9 +229,13 @@ At power-up ``rst_n`` and ``wb_in_valid`` are held low for at least six
 Scan chains
 ~~~~~~~~~~~
 
-Each slice has four chains on ``clk``. Top chain k (0 to 7) runs through a
-share of the top's ``clk`` flops and then slice k's four chains in series,
-so it ends on a slice flop. Chain 8 holds the ``aclk`` flops of the register
+Each slice has four chains on ``clk``. Top chain k (0 to 7) enters slice k
+straight from ``scan_in[k]``, as the RTL connects it, runs through the
+slice's four chains in series and then through a share of the top's ``clk``
+flops, those of the north strip last. In the ``func`` mode the slice's first
+scan input reaches only scan inputs of flops whose enable is ``scan_en``, so
+the setup check from ``scan_in[0]`` to ``scan_in[7]`` is dropped there, and
+``make scan-inputs`` checks both netlists for that. Chain 8 holds the ``aclk`` flops of the register
 block. Chains never mix ``clk`` and ``aclk`` registers and never end on a
 synchronizer stage. Scan flops are swapped in and stitched after global
 placement.
@@ -340,7 +344,7 @@ Port budgets
 
 The top's port budgets are the requirements'. One slice constraint set serves
 all eight instances, mirrored ones included, with budgets measured from the
-mean clock arrival at the port registers. The first cut below is rebudgeted
+mean clock arrival at the port registers. The first cut below was rebudgeted
 once from flat timing with extracted parasitics across both levels.
 
 ==============================================  =====  ======  =======================
@@ -370,6 +374,18 @@ pair holds only for a neighbour skew up to 40 ps, while the skew target allows
 (81.5 um). A pair below 0.915 ns, such as 0.45 + 0.45, would fail flat even
 with no wire and no skew. Neither slice's check covers hold across the
 channel, which is checked flat at the fast corner.
+
+The hold budgets (``-min``) of the first cut were 0 on every port. Flat
+timing of the first routed pair (run flat-timing-2) then missed hold at FF
+by up to 8.5 ps on ``retire_ready`` and 5.1 ps on ``export_*``. On the
+worst path, slice 6's retire skid register is clocked 55 ps after the
+register that the top's input budget refers to, and the early and late
+derates act on the whole clock path from the die's clock port, which the
+slice's own run does not see. The rebudget set the hold budget of
+``export_valid``, ``export_data`` and ``retire_ready`` to -20 ps, so the
+slice adds that much delay behind them. Every other budget stayed as in the
+table. The run record "Slice constraint rebudget" lists each port's budget
+before and after and each instance's worst boundary slack.
 
 Static IR drop
 ~~~~~~~~~~~~~~

@@ -196,6 +196,85 @@ while 1 {
   estimate_parasitics -placement
 }
 
+# register clock pins below a clock net, through buffers and clock gates
+proc registers_below {net} {
+  set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set pins [concat $pins [registers_below [[$inst findITerm Y] getNet]]]
+    } elseif {[string match ICG* $master]} {
+      set pins [concat $pins [registers_below [[$inst findITerm GCLK] getNet]]]
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+# The tree builder also delays some gated branches too far. In one build
+# u_alloc's beat registers, behind two delay buffers, came 40 ps after the
+# mean here and 49.8 ps at sign-off, against 47.2 ps. A delay buffer comes
+# off while the port registers below it are on average more than 20 ps
+# late and all of them stay within 30 ps of the mean without it.
+set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] {get_full_name $port}] scan_en]
+set port_pins {}
+foreach end [get_fanout -from [get_ports $inputs] -flat -endpoints_only -trace_arcs enabled] {
+  dict set port_pins [get_full_name [get_cells -of_objects $end]]/CLK 1
+}
+foreach start [get_fanin -to [all_outputs] -flat -startpoints_only -trace_arcs enabled] {
+  dict set port_pins [get_full_name $start] 1
+}
+while 1 {
+  set mean [mean_clock_arrival clk slow]
+  set best {}
+  foreach buffer [$block getInsts] {
+    if {![string match delaybuf* [$buffer getName]]} {
+      continue
+    }
+    set offsets {}
+    foreach pin [registers_below [[$buffer findITerm Y] getNet]] {
+      if {[dict exists $port_pins [string map {\\ {}} $pin]]} {
+        lappend offsets [expr {[dict get [arrival_at $pin] slow] - $mean}]
+      }
+    }
+    if {[llength $offsets] == 0} {
+      continue
+    }
+    set delay [expr {[dict get [arrival_at [$buffer getName]/Y] slow] - [dict get [arrival_at [$buffer getName]/A] slow]}]
+    set late [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set earliest [expr {[tcl::mathfunc::min {*}$offsets] - $delay}]
+    set latest [expr {[tcl::mathfunc::max {*}$offsets] - $delay}]
+    if {$late > 20 && $earliest > -30 && $latest < 30 && ($best eq "" || $late > [lindex $best 1])} {
+      set best [list $buffer $late $delay [llength $offsets]]
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best buffer late delay count
+  puts [format "%s off: %d port registers %+.1f ps from the mean, %.1f ps earlier without it" \
+    [$buffer getName] $count $late $delay]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
+
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the
 # ungated tree above the leaf buffer nearest to it.
 set hangers {}

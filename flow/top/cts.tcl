@@ -17,6 +17,143 @@ set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+proc place_at {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {round($x * $dbu) - $width / 2}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc centre_um {box} {
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Groups of at most limit items, split at the median of the longer side.
+# Each item is a list of an object and its x and y.
+proc bisect {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lsort -real [lmap item $items {lindex $item 1}]]
+  set ys [lsort -real [lmap item $items {lindex $item 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
+}
+
+proc mean_xy {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
+}
+
+# The loads of a net and the buffers between, down through every buffer
+# that does not drive a port.
+proc buffered_loads {net} {
+  set loads {}
+  set buffers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[string match BUF* [[$inst getMaster] getName]] && [llength [[$output getNet] getBTerms]] == 0} {
+        lappend buffers $inst
+        lappend pending [$output getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  list $loads $buffers
+}
+
+# The buffers behind a net give way to a tree: one BUFx4f for each group of
+# at most 20 nearby loads, then one BUFx6f for each group of at most 8, until
+# the net drives 8 or fewer.
+proc fanout_tree {net name} {
+  set block [ord::get_db_block]
+  lassign [buffered_loads $net] loads buffers
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set items [lmap iterm $loads {list $iterm {*}[centre_um [[$iterm getInst] getBBox]]}]
+  set cell BUFx4f_ASAP7_75t_L
+  set limit 20
+  set level 0
+  while {[llength $items] > 8 || $level == 0} {
+    set master [[ord::get_db] findMaster $cell]
+    set next {}
+    set index 0
+    foreach group [bisect $items $limit] {
+      set buffer [odb::dbInst_create $block $master ${name}_${level}_$index]
+      set output [odb::dbNet_create $block ${name}_${level}_$index]
+      [$buffer findITerm Y] connect $output
+      foreach item $group {
+        [lindex $item 0] connect $output
+      }
+      lassign [mean_xy $group] x y
+      place_at $buffer $x $y
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+    }
+    set items $next
+    set cell BUFx6f_ASAP7_75t_L
+    set limit 8
+    incr level
+  }
+  foreach item $items {
+    [lindex $item 0] connect $net
+  }
+  puts "[$net getName]: [llength $buffers] buffers replaced by a tree of $level levels over [llength $loads] loads"
+}
+
+# Split by repair_design against the fanout limit, the control reset (592
+# loads) and the raster port's ready (90) became chains of BUFx2 buffers with
+# 32 loads each, 400 ps deep, and missed setup by up to 30.5 ps. Every net
+# above 32 loads, counted through its buffers, gets a tree instead.
+set roots {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set input [$inst findITerm A]
+  if {[string match BUF* [[$inst getMaster] getName]] && [llength [[$input getNet] getBTerms]] == 0} {
+    continue
+  }
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads [lindex [buffered_loads $net] 0]
+  set clock_pins [lsearch -all [lmap iterm $loads {[$iterm getMTerm] getName}] CLK]
+  if {[llength $loads] > 32 && [llength $clock_pins] == 0} {
+    lappend roots $net
+  }
+}
+set index 0
+foreach net $roots {
+  fanout_tree $net fanout_tree_$index
+  incr index
+}
+
 # The scan enable reaches every flop, and the placement left it unbuffered
 # while case analysis held it. The flow times it from here on.
 estimate_parasitics -placement
@@ -41,13 +178,6 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "[llength $slices] slices and [llength $sinks] top clock pins taken off the port net"
 
-proc place_at {inst x y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set width [[$inst getMaster] getWidth]
-  $inst setLocation [expr {round($x * $dbu) - $width / 2}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-}
-
 # Buffers in a straight line from one point to another, none more than
 # reach um from the last, the final one at the far end. Returns its output net.
 proc clock_run {name net x0 y0 x1 y1 {reach 90.0}} {
@@ -64,11 +194,6 @@ proc clock_run {name net x0 y0 x1 y1 {reach 90.0}} {
     set net $output
   }
   return $net
-}
-
-proc centre_um {box} {
-  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Spine trunk: a binary tree up the middle of the spine, from the clk port to

@@ -39,9 +39,10 @@ proc clock_root {flop} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-# The scan ports stand on the north edge, and the functional mode times their
-# paths too, so the clk flops of the north strip open and close the chains
-# 0 to 7, and the other clk flops join the chain of the nearest slice.
+# The scan ports stand on the north edge. Each chain enters its slice
+# straight from its scan input, as the RTL connects it, and the clk flops of
+# the north strip close the chains 0 to 7; the other clk flops join the
+# chain of the nearest slice.
 set slice_centres {}
 for {set k 0} {$k < 8} {incr k} {
   lappend slice_centres [flop_centre [$block findInst u_slice$k]]
@@ -77,33 +78,26 @@ foreach flop $flops {
 set tails [lmap item [lsort -integer -index 1 $tails] {lindex $item 0}]
 set share [expr {([llength $tails] + 7) / 8}]
 for {set k 0} {$k < 8} {incr k} {
-  set group [lrange $tails [expr {$k * $share}] [expr {($k + 1) * $share - 1}]]
-  set half [expr {[llength $group] / 2}]
-  set head($k) [lrange $group 0 [expr {$half - 1}]]
-  set tail($k) [lrange $group $half end]
+  set tail($k) [lrange $tails [expr {$k * $share}] [expr {($k + 1) * $share - 1}]]
 }
-set head(8) {}
 set tail(8) {}
 
-# Chain k runs from its scan input through its head flops, a buffer at the
-# slice's first scan input, the slice's four chains, the top flops beside
-# the slice and its tail flops to the port buffer of its scan output. A
+# Chain k runs from its scan input through a buffer at the slice's first
+# scan input, the slice's four chains, the top flops beside the slice and
+# its tail flops to the port buffer of its scan output. A
 # synchronizer flop never ends a chain, so those go first in their part.
 set enable [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
 set enable [[$enable findITerm Y] getNet]
 set strip [expr {3 * [$block getDbUnitsPerMicron]}]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set report [open $build/scan_chains.txt w]
-puts $report "# chain position instance, top flops only; chains 0 to 7 pass through their slice after the head"
+puts $report "# chain position instance, top flops only; chains 0 to 7 pass through their slice first"
 for {set chain 0} {$chain < 9} {incr chain} {
   set in_buffer [[lindex [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms] 0] getInst]
   set in_net [[$in_buffer findITerm Y] getNet]
   set port [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
   set port_x [expr {([$port xMin] + [$port xMax]) / 2}]
 
-  # head, from the flop nearest the scan input
-  set keyed [lmap flop $head($chain) {list $flop [expr {abs([lindex [flop_centre $flop] 0] - $port_x)}]}]
-  set head_order [lmap item [lsort -integer -index 1 $keyed] {lindex $item 0}]
   if {$chain < 8} {
     set slice_input [[$block findInst u_slice$chain] findITerm "scan_in\[0\]"]
     $slice_input disconnect
@@ -116,7 +110,6 @@ for {set chain 0} {$chain < 9} {incr chain} {
     set side [expr {$chain < 4 ? 1 : -1}]
     $head_buffer setLocation [expr {[$pin xMin] + $side * $strip}] [$pin yMin]
     $head_buffer setPlacementStatus PLACED
-    stitch_chain $block $in_net $head_buffer $enable $head_order
     set in_net [[[$block findInst u_slice$chain] findITerm "scan_out\[3\]"] getNet]
   }
 
@@ -154,11 +147,11 @@ for {set chain 0} {$chain < 9} {incr chain} {
   }
 
   set position 1
-  foreach flop [concat $head_order $ordered] {
+  foreach flop $ordered {
     puts $report "$chain $position [string map {\\ {}} [$flop getName]]"
     incr position
   }
-  puts "chain $chain: [llength $head_order] head flops, [llength $ordered] after the slice, ends in [[$out_driver getMaster] getName]"
+  puts "chain $chain: [llength $ordered] top flops, ends in [[$out_driver getMaster] getName]"
 }
 close $report
 

@@ -1,0 +1,72 @@
+Slice constraint rebudget
+=========================
+
+The slice constraint set is rebudgeted once, from flat timing of both
+routed levels with extracted parasitics: flat-timing-2
+(``python3 tests/flat_timing.py --jobs 2`` on the top of top-route-2 and
+the slice of slice-signoff-5, commit 9771b71).
+
+Cause
+-----
+
+Flat timing met setup in both modes (+18.9 ps) but missed hold at FF on the
+slices' outer inputs, which come straight from the top's input ports
+through one port buffer. The worst path (func, FF)::
+
+    Startpoint: retire6_ready (input port clocked by clk)
+    Endpoint: u_slice6/u_retire.skid_valid$_SDFF_PN0_
+      425.53 ^ u_slice1/u_retire.retire_data[654]$_DFF_P_/CLK   (budget reference)
+      485.22   data arrival time
+      480.97 ^ u_slice6/u_retire.skid_valid$_SDFF_PN0_/CLK
+      493.67   data required time
+       -8.45   slack (VIOLATED)
+
+The skid register is clocked 55 ps after the register to which the top's
+input budget refers, and the early and late derates act on the whole clock
+path from the die's clock port. The slice's own run sees neither, and the
+slice's timing view passed the same paths at the top's sign-off.
+
+Budgets before and after
+------------------------
+
+Delays in ps from the mean clock arrival at the slice's port registers.
+
+=============================================  ==========  ==========  ==========  ==========
+Ports                                          Input -max  Input -min  Output -max Output -min
+=============================================  ==========  ==========  ==========  ==========
+``export_valid``, ``export_data``              450         0 to -20    450         0
+``retire_ready``                               450         0 to -20    450         0
+``export_ready``, ``export_alloc``             450         0           450         0
+``retire_valid``, ``retire_data``              450         0           450         0
+``alloc_*``, ``cfg_*``, ``rst_n``, ``stat_*``  350         0           350         0
+``wb_in_*``, ``wb_out_*``                      520         0           520         0
+``scan_*``                                     350         0           350         0
+=============================================  ==========  ==========  ==========  ==========
+
+Only the hold budget of the outer inputs changed. -20 ps covers the 8.5 ps
+miss with about 11 ps to spare, since flat hold inside a partition came
+out some ps worse than the partition's own run. The setup budgets stay: the
+tightest port family in flat timing had 40.0 ps of setup slack
+(``retire_ready``, func, SS).
+
+Worst boundary slack of each instance
+-------------------------------------
+
+Before the rebudget (flat-timing-2), worst over all ports of the instance:
+
+========  ===========  ==========  ===========  ==========  ============  ===========
+Instance  func SS set  func SS hld  func FF set  func FF hld  shift SS hld  shift FF hld
+========  ===========  ==========  ===========  ==========  ============  ===========
+u_slice0  41.2         10.3        258.4        -7.7        15.1          -4.3
+u_slice1  40.0         11.6        258.3        -7.6        16.4          -4.3
+u_slice2  41.2         10.1        259.0        -8.4        14.9          -5.1
+u_slice3  40.1         11.6        258.3        -7.4        16.3          -4.1
+u_slice4  40.7         10.8        258.2        -7.5        15.6          -4.1
+u_slice5  40.9         10.6        258.7        -8.1        15.4          -4.8
+u_slice6  40.9         10.4        258.9        -8.5        15.2          -5.1
+u_slice7  40.4         11.3        258.5        -7.6        16.0          -4.3
+========  ===========  ==========  ===========  ==========  ============  ===========
+
+The shift mode's setup slack is above 7.5 ns on every instance.
+
+After the rebudget: flat timing of the rebuilt pair has not been run yet.

@@ -20,19 +20,25 @@ AXI4-Lite register block, counters and the ends of the writeback bus.
 The design is **not signed off**. Both levels are routed and streamed to
 GDS, and both have had a whole sign-off run:
 
-- `smm_slice`: **SIGNOFF PASS** (slice-signoff-5 on commit 9771b71, the
-  ECO stage rerun on the routed slice of slice-signoff-4; record in
-  runs/slice_eco_3.rst, excerpt in runs/slice_signoff_5.txt). Hold at SS
-  is +0.28 ps.
-- `smm_top`: **SIGNOFF OPEN** (top-signoff-4, the second routed top, built
-  from the scripts of commit 9771b71 and judged with the pending list that
-  lands with it; record in runs/top_route_2.rst, excerpt in
-  runs/top_signoff_4.txt). Every group passes but equiv and rtl, where the
-  slices' first scan inputs differ from the synthesized netlist and the RTL
-  (both listed in signoff/pending). Setup +17.9 ps and hold +4.8 ps, static
-  drop 0.90% on VDD, clock slew 28.6 ps at TT, DRC and LVS clean. The run
-  before it, top-signoff-3 on the same build, failed only on four pending
-  rows that no longer covered a miss; they were removed.
+- `smm_slice`: **SIGNOFF OPEN** (slice-signoff-7, rebuilt on the scripts
+  of this commit after the one rebudget of its constraint set; record in
+  runs/slice_build_6.rst, excerpt in runs/slice_signoff_7.txt). 27 groups
+  pass; the static IR drop misses (1.06% on VDD, 1.43% on VSS against
+  1.0%, listed in signoff/pending) at two clock buffers on a short rail
+  stub between macros. Setup +25.9 ps, hold +7.6 ps. The build before it
+  (slice-signoff-5, commit 9771b71) passed.
+- `smm_top`: **SIGNOFF OPEN** on its last whole run (top-signoff-4, built
+  from the scripts of commit 9771b71 with the slice of slice-signoff-5;
+  record in runs/top_route_2.rst, excerpt in runs/top_signoff_4.txt).
+  Every group passed but equiv and rtl, where the slices' first scan inputs
+  differed from the netlist and the RTL. Setup +17.9 ps and hold +4.8 ps,
+  static drop 0.90% on VDD, clock slew 28.6 ps at TT, DRC and LVS clean.
+  The scripts of this commit fix both misses and the reset path of design
+  review row 17: a trial build on them (top-route-3, with the first slice
+  build of slice-signoff-6) routed with no marker, read setup +31.2 ps and
+  hold +5.9 ps at FF once extracted, and passed equiv and rtl
+  (top-equiv-1, those two groups only). signoff/pending holds only the slice's IR row. The whole
+  top sign-off of this commit's build has not been run yet.
 
 The spine now has one mid station for all eight slices (design review
 rows 14 and 15), which took the top's global route from an overflow of
@@ -47,12 +53,12 @@ that remains is in the layout flow or the slice's constraints.
 | Export to depth-test port, row at the head | at most 8 cycles | 7 (8 at two quad lanes) | slice-signoff-4, 8941156; `make lanes`, 650e907 |
 | Coverage, lines and branches | at least 90% | 100%, 100% | slice-signoff-5, 9771b71 |
 | Mutants caught | 26 of 30, 14 of 20 in control | all, at both levels (6 of the slice's drawn set aside by the tool's rules) | slice-signoff-5, top-signoff-4 |
-| Slice setup at SS, routed, func | slack not negative | +15.1 ps | slice-signoff-5, 9771b71 |
-| Slice hold, routed | slack not negative | +0.28 ps at SS | slice-signoff-5, 9771b71 |
-| Slice slew | 0.32 ns | no pin over | slice-signoff-5, 9771b71 |
-| Slice static IR drop | 1.0% | 0.95% | slice-signoff-5, 9771b71 |
-| Slice port skew, clock slew at TT | 47 ps; 60 ps | 36.3 ps; 50.7 ps | slice-signoff-5, 9771b71 |
-| Slice DRC, LVS | clean | clean | slice-signoff-5, 9771b71 |
+| Slice setup at SS, routed, func | slack not negative | +25.9 ps | slice-signoff-7, this commit |
+| Slice hold, routed | slack not negative | +7.6 ps | slice-signoff-7, this commit |
+| Slice slew | 0.32 ns | no pin over | slice-signoff-7, this commit |
+| Slice static IR drop | 1.0% | 1.06% VDD, 1.43% VSS (open; 0.95% on slice-signoff-5) | slice-signoff-7, this commit |
+| Slice port skew, clock slew at TT | 47 ps; 60 ps | 23.6 ps; 54.0 ps | slice-signoff-7, this commit |
+| Slice DRC, LVS | clean | clean | slice-signoff-7, this commit |
 | Top setup at SS, routed, func | slack not negative | +17.9 ps (sign-off), +18.9 ps flat | top-signoff-4, flat-timing-2 |
 | Top hold, routed | slack not negative | +4.8 ps at FF, +11.1 ps at SS | top-signoff-4 |
 | Top static IR drop | 2.0% | 0.90% VDD, 0.78% VSS | top-signoff-4 |
@@ -109,36 +115,38 @@ Closed:
   stage on a slew, load or clock slew miss (runs/slice_eco_3.rst).
 - RTL freeze at 6db757c, with the goals for the limits (slice die
   76.464 x 166.32 um, top die 192.928 x 723.280 um, die_area_um2 139,539).
+- Slice constraint rebudget, once, from flat-timing-2 (export and retire
+  input hold budget from 0 to -20 ps; runs/rebudget.rst).
+- Slice: a tie cell for each SRAM's write mask, in place of one for all
+  704 pins, and a clock tree step that takes a delay buffer off a gated
+  branch whose port registers come late (runs/slice_build_6.rst).
+- Top: every net above 32 loads is rebuilt as a tree of clusters in the
+  clock tree stage, in place of the chains of BUFx2 fanout buffers that
+  made the reset path of design review row 17 miss setup in one build.
+- Top scan: each chain enters its slice straight from its scan input, as
+  the RTL does; the functional mode drops setup from `scan_in[0]` to
+  `scan_in[7]`, and `make scan-inputs` checks the netlists for that
+  (design review row 18). The check fails on the previous top netlist and
+  on a slice netlist with a functional load on that input.
 - Own checks: scan shift through every chain of both routed levels,
   four-state reset check, lane latency, floorplan check, region check,
   flat timing and skew; each seen to fail on a bad input.
 
 Open:
-- Slice: hold at SS is only +0.28 ps, and no stage check covers hold. Each
-  SRAM's write mask still shares one tie cell (704 pins), which broke the
-  slew limit once when the slice was rerouted (runs/slice_eco_2.rst).
-- Top: the slices' first scan inputs differ from the synthesized netlist
-  and the RTL in the equivalence checks, because each top chain passes the
-  top's head flops before slice k's first scan input. Those flops retime
-  the scan input ports on the north edge; a development build that fed
-  each slice straight from its port, as the RTL does, missed setup by
-  287 ps after the clock tree stage's repair, on the 600 um run to slice 0
-  (the ports have a 472 ps input budget), and was stopped. A fix needs
-  either the scan ports nearer the slices or, in functional mode, an
-  exception on that path with a proof (design review row 18). A second
-  development build with such an exception and a netlist check for its
-  proof routed cleanly, but its extraction missed setup by 30.5 ps on the
-  reset path of design review row 17, so it was not landed.
-- Top: the control reset path from mid-spine to the counters (design
-  review row 17) passes on this build but has no margin to rely on; the
-  development build above missed it by 30.5 ps through BUFx2 fanout
-  buffers of 32 loads each.
-- Flat timing: hold at FF misses by up to 8.5 ps (func, 736 endpoints) and
-  5.1 ps (shift), all on the slices' export and retire inputs, which come
-  from the top's input ports. Judged through the slice's timing view, the
-  same paths pass at sign-off. The slice needs more hold margin at those
-  inputs, the data for the one rebudget of the slice constraint set, which
-  needs a rebuild of both levels (runs/top_route_2.rst).
+- Top: the build of this commit's scripts, with the rebuilt slice of
+  slice-signoff-7, is still to be signed off as a whole, and flat timing,
+  the scan shift and `make scan-inputs` are still to be run on it.
+- Flat timing: on the last pair (flat-timing-2) hold at FF missed by up to
+  8.5 ps (func, 736 endpoints) and 5.1 ps (shift) on the slices' export and
+  retire inputs. The one rebudget of the slice constraint set is made (hold
+  budget of those inputs -20 ps, doc/specification.rst "Port budgets") and
+  the slice is rebuilt on it; flat timing after the rebudget has not been
+  run, so the record of the rebudget has only its before figures.
+- Slice: no stage check covers hold; the flow's repairs aim at 10 ps.
+- Slice static IR drop (slice-signoff-7): the SRAM clock buffer of
+  u_data_ram3 and a leaf clock buffer sit side by side on a row stub
+  between macros that ends at x 38.9 um, which the grid feeds only from
+  far. The placement of clock buffers on such stubs is still to be barred.
 - The duplicates scan lists the router marker count in the slice route,
   slice ECO and top route scripts, and the physical cell list in both
   final scripts, as repeated code.
