@@ -21,7 +21,7 @@ The design is **not signed off**. Both levels are routed and streamed to
 GDS, and both have had a whole sign-off run:
 
 - `smm_slice`: **SIGNOFF OPEN** (slice-signoff-7, rebuilt on the scripts
-  of this commit after the one rebudget of its constraint set; record in
+  of commit 1244b9b after the one rebudget of its constraint set; record in
   runs/slice_build_6.rst, excerpt in runs/slice_signoff_7.txt). 27 groups
   pass; the static IR drop misses (1.06% on VDD, 1.43% on VSS against
   1.0%, listed in signoff/pending) at two clock buffers on a short rail
@@ -33,12 +33,12 @@ GDS, and both have had a whole sign-off run:
   Every group passed but equiv and rtl, where the slices' first scan inputs
   differed from the netlist and the RTL. Setup +17.9 ps and hold +4.8 ps,
   static drop 0.90% on VDD, clock slew 28.6 ps at TT, DRC and LVS clean.
-  The scripts of this commit fix both misses and the reset path of design
+  The scripts of commit 1244b9b fix both misses and the reset path of design
   review row 17: a trial build on them (top-route-3, with the first slice
   build of slice-signoff-6) routed with no marker, read setup +31.2 ps and
   hold +5.9 ps at FF once extracted, and passed equiv and rtl
   (top-equiv-1, those two groups only). signoff/pending holds only the slice's IR row. The whole
-  top sign-off of this commit's build has not been run yet.
+  top sign-off of their build has not been run yet.
 
 The spine now has one mid station for all eight slices (design review
 rows 14 and 15), which took the top's global route from an overflow of
@@ -53,12 +53,12 @@ that remains is in the layout flow or the slice's constraints.
 | Export to depth-test port, row at the head | at most 8 cycles | 7 (8 at two quad lanes) | slice-signoff-4, 8941156; `make lanes`, 650e907 |
 | Coverage, lines and branches | at least 90% | 100%, 100% | slice-signoff-5, 9771b71 |
 | Mutants caught | 26 of 30, 14 of 20 in control | all, at both levels (6 of the slice's drawn set aside by the tool's rules) | slice-signoff-5, top-signoff-4 |
-| Slice setup at SS, routed, func | slack not negative | +25.9 ps | slice-signoff-7, this commit |
-| Slice hold, routed | slack not negative | +7.6 ps | slice-signoff-7, this commit |
-| Slice slew | 0.32 ns | no pin over | slice-signoff-7, this commit |
-| Slice static IR drop | 1.0% | 1.06% VDD, 1.43% VSS (open; 0.95% on slice-signoff-5) | slice-signoff-7, this commit |
-| Slice port skew, clock slew at TT | 47 ps; 60 ps | 23.6 ps; 54.0 ps | slice-signoff-7, this commit |
-| Slice DRC, LVS | clean | clean | slice-signoff-7, this commit |
+| Slice setup at SS, routed, func | slack not negative | +25.9 ps | slice-signoff-7, 1244b9b |
+| Slice hold, routed | slack not negative | +7.6 ps | slice-signoff-7, 1244b9b |
+| Slice slew | 0.32 ns | no pin over | slice-signoff-7, 1244b9b |
+| Slice static IR drop | 1.0% | 1.06% VDD, 1.43% VSS (open; 0.95% on slice-signoff-5) | slice-signoff-7, 1244b9b |
+| Slice port skew, clock slew at TT | 47 ps; 60 ps | 23.6 ps; 54.0 ps | slice-signoff-7, 1244b9b |
+| Slice DRC, LVS | clean | clean | slice-signoff-7, 1244b9b |
 | Top setup at SS, routed, func | slack not negative | +17.9 ps (sign-off), +18.9 ps flat | top-signoff-4, flat-timing-2 |
 | Top hold, routed | slack not negative | +4.8 ps at FF, +11.1 ps at SS | top-signoff-4 |
 | Top static IR drop | 2.0% | 0.90% VDD, 0.78% VSS | top-signoff-4 |
@@ -133,7 +133,7 @@ Closed:
   flat timing and skew; each seen to fail on a bad input.
 
 Open:
-- Top: the build of this commit's scripts, with the rebuilt slice of
+- Top: the build of the scripts of commit 1244b9b, with the rebuilt slice of
   slice-signoff-7, is still to be signed off as a whole, and flat timing,
   the scan shift and `make scan-inputs` are still to be run on it.
 - Flat timing: on the last pair (flat-timing-2) hold at FF missed by up to
