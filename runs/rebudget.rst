@@ -69,4 +69,27 @@ u_slice7  40.4         11.3        258.5        -7.6        16.0          -4.3
 
 The shift mode's setup slack is above 7.5 ns on every instance.
 
-After the rebudget: flat timing of the rebuilt pair has not been run yet.
+After the rebudget: flat-timing-3, on the slice of slice-signoff-7 and the
+top of top-route-4 (scripts of commit 1244b9b), 339 s:
+
+========  ===========  ==========  ===========  ==========  ============  ===========
+Instance  func SS set  func SS hld  func FF set  func FF hld  shift SS hld  shift FF hld
+========  ===========  ==========  ===========  ==========  ============  ===========
+u_slice0  50.6         56.3        262.1        14.9        64.6          21.7
+u_slice1  50.6         57.7        262.3        15.2        66.0          22.0
+u_slice2  46.9         60.8        259.5        17.8        69.2          24.6
+u_slice3  44.1         60.1        257.1        13.2        60.1          13.2
+u_slice4  50.2         56.5        261.9        14.9        64.8          21.7
+u_slice5  50.1         57.0        262.1        14.9        65.3          21.7
+u_slice6  47.1         59.7        259.8        16.9        68.0          23.7
+u_slice7  42.9         51.7        256.6        4.1         51.7          4.1
+========  ===========  ==========  ===========  ==========  ============  ===========
+
+Every boundary of all eight instances now meets setup and hold in both
+modes at both corners. Through the rebudgeted inputs the worst hold at FF is
++14.9 ps (``export_*``) and +19.6 ps (``retire_ready``), and the worst
+setup at SS +61.2 ps and +42.9 ps. The instance worst of +4.1 ps on
+``u_slice7`` lies on a port family whose budget did not change. Flat timing
+as a whole still misses hold by 3.1 ps at FF on one path inside the top
+(``wb_in_data[251]`` to the south writeback station), which is not a slice
+boundary.

@@ -17,6 +17,10 @@ top-route-2,9771b71,smm_top,routed and extracted with clock bands on the rebuffe
 top-signoff-3,9771b71,smm_top,whole sign-off of the second routed top (FAIL: four pending rows with nothing left under them; open: equiv; rtl),17.9 (SS),0,4.8 (FF),0,0 (DRC pass),138481,3661,not recorded,top_signoff_3.txt
 top-signoff-4,9771b71,smm_top,whole sign-off of the second routed top with the stale pending rows removed (OPEN: equiv; rtl),17.9 (SS),0,4.8 (FF),0,0 (DRC pass),138481,3661,not recorded,top_signoff_4.txt
 slice-signoff-6,1244b9b (before two fixes),smm_slice,rebuilt after the rebudget and signed off (FAIL: tie nets named as their cells stopped the netlist read; port skew 49.8 ps),24.0 (SS),0,7.8 (SS),0,0,12198,4378,not recorded,slice_build_6.rst
-top-route-3,1244b9b (trial),smm_top,routed and extracted with fanout trees and scan entry into the slices (slice of slice-signoff-6; flow figures),31.2 (SS),0,5.9 (FF),0,0,138481,not recorded,not recorded,slice_build_6.rst
+top-route-3,1244b9b (trial),smm_top,routed and extracted with fanout trees and scan entry into the slices (slice of slice-signoff-6; flow figures),31.2 (SS),0,5.9 (FF),0,0,138481,not recorded,not recorded,top_route_4.rst
 top-equiv-1,1244b9b (trial),smm_top,equiv and rtl groups only on the build of top-route-3 (pass),not run,not run,not run,not run,not run,138481,not recorded,not recorded,none
 slice-signoff-7,1244b9b,smm_slice,rebuilt after the rebudget with the tie and clock fixes and signed off (FAIL: ir only; listed in pending),25.9 (SS),0,7.6,0,0,12198,4374,not recorded,slice_build_6.rst
+top-route-4,1244b9b,smm_top,routed and extracted with the slice of slice-signoff-7 (flow figures),18.6 (SS),0,-2.0 (FF),0,0,138481,not recorded,not recorded,top_route_4.rst
+top-signoff-5,1244b9b,smm_top,whole sign-off of top-route-4 (FAIL: crossings; electrical one slew pin; levels),17.2 (SS),0,0.19,0,0 (DRC pass),138481,3604,not recorded,top_signoff_5.txt
+flat-timing-3,1244b9b,both,flat timing after the rebudget (every slice boundary passes; one top hold miss),22.1 (func SS),0,-3.1 (func FF),0,0,not recorded,not recorded,not recorded,rebudget.rst
+scan-shift-top-3,1244b9b,both,scan shift through nine chains of 47039 flops (PASS),not run,not run,not run,not run,not run,not recorded,not recorded,not recorded,top_route_4.rst

@@ -27,18 +27,15 @@ GDS, and both have had a whole sign-off run:
   1.0%, listed in signoff/pending) at two clock buffers on a short rail
   stub between macros. Setup +25.9 ps, hold +7.6 ps. The build before it
   (slice-signoff-5, commit 9771b71) passed.
-- `smm_top`: **SIGNOFF OPEN** on its last whole run (top-signoff-4, built
-  from the scripts of commit 9771b71 with the slice of slice-signoff-5;
-  record in runs/top_route_2.rst, excerpt in runs/top_signoff_4.txt).
-  Every group passed but equiv and rtl, where the slices' first scan inputs
-  differed from the netlist and the RTL. Setup +17.9 ps and hold +4.8 ps,
-  static drop 0.90% on VDD, clock slew 28.6 ps at TT, DRC and LVS clean.
-  The scripts of commit 1244b9b fix both misses and the reset path of design
-  review row 17: a trial build on them (top-route-3, with the first slice
-  build of slice-signoff-6) routed with no marker, read setup +31.2 ps and
-  hold +5.9 ps at FF once extracted, and passed equiv and rtl
-  (top-equiv-1, those two groups only). signoff/pending holds only the slice's IR row. The whole
-  top sign-off of their build has not been run yet.
+- `smm_top`: **SIGNOFF FAIL** on its last whole run (top-signoff-5, the
+  build top-route-4 on the scripts of commit 1244b9b with the slice of
+  slice-signoff-7; record in runs/top_route_4.rst, excerpt in
+  runs/top_signoff_5.txt). 26 groups pass, equiv, rtl, DRC and LVS among
+  them; setup +17.2 ps, hold +0.19 ps. Three groups failed: crossings (the
+  scan inputs into the slices had no entry; the entry that lands here
+  passes `--only crossings`), electrical (one pin at 0.3283 ns against the
+  0.32 ns slew limit) and levels (the slice's IR miss). The last two are in
+  signoff/pending. The whole run was not repeated with the entry.
 
 The spine now has one mid station for all eight slices (design review
 rows 14 and 15), which took the top's global route from an overflow of
@@ -59,20 +56,20 @@ that remains is in the layout flow or the slice's constraints.
 | Slice static IR drop | 1.0% | 1.06% VDD, 1.43% VSS (open; 0.95% on slice-signoff-5) | slice-signoff-7, 1244b9b |
 | Slice port skew, clock slew at TT | 47 ps; 60 ps | 23.6 ps; 54.0 ps | slice-signoff-7, 1244b9b |
 | Slice DRC, LVS | clean | clean | slice-signoff-7, 1244b9b |
-| Top setup at SS, routed, func | slack not negative | +17.9 ps (sign-off), +18.9 ps flat | top-signoff-4, flat-timing-2 |
-| Top hold, routed | slack not negative | +4.8 ps at FF, +11.1 ps at SS | top-signoff-4 |
-| Top static IR drop | 2.0% | 0.90% VDD, 0.78% VSS | top-signoff-4 |
-| Top clock slew at TT; port skew at SS | 60 ps; 47 ps | 28.6 ps; 33.4 ps | top-signoff-4 |
-| Top global route overflow, router markers | none | 0, 0 | top-route-2 |
-| Flat timing, both modes, SS and FF | slack not negative | setup +18.9 ps; hold -8.5 ps at FF, 736 endpoints (open) | flat-timing-2 |
-| Skew through the hierarchy | 100 ps | 73.2 ps at SS within clk; 35.4 ps aclk to its clk partners | flat-timing-2 |
-| Scan shift through every chain | chains intact | slice 4 chains, top 9 chains of 47,039 flops: pass | scan-shift-top-2 |
+| Top setup at SS, routed, func | slack not negative | +17.2 ps (sign-off), +22.1 ps flat | top-signoff-5, flat-timing-3, 1244b9b |
+| Top hold, routed | slack not negative | +0.19 ps (sign-off); -3.1 ps flat at FF on one top path (open) | top-signoff-5, flat-timing-3 |
+| Top static IR drop | 2.0% | pass | top-signoff-5 |
+| Top slew | 0.32 ns | one pin at 0.3283 ns (open) | top-signoff-5 |
+| Top global route overflow, router markers | none | 0, 0 | top-route-4 |
+| Flat timing, both modes, SS and FF | slack not negative | setup +22.1 ps; hold -3.1 ps at FF, 1 endpoint inside the top (open); every slice boundary passes | flat-timing-3 |
+| Skew through the hierarchy | 100 ps | 79.7 ps at SS within clk; 26.2 ps aclk to its clk partners | flat-timing-3 |
+| Scan shift through every chain | chains intact | slice 4 chains, top 9 chains of 47,039 flops: pass | scan-shift-top-3 |
 | Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core | slice-signoff-5 |
 | Top die | about 188 x 710 um | 192.9 x 723.3 um | top-route-2 |
 
-The runs top-route-2, top-signoff-4, flat-timing-2 and scan-shift-top-2
-come from one build of the top on the scripts of commit 9771b71, with the
-slice of slice-signoff-5 (runs/top_route_2.rst).
+The runs top-route-4, top-signoff-5, flat-timing-3 and scan-shift-top-3
+come from one build of the top on the scripts of commit 1244b9b, with the
+slice of slice-signoff-7 (runs/top_route_4.rst).
 
 Every figure that involves the SRAM rests on its typical-only Liberty
 view, so all timing and power figures are estimates.
@@ -116,7 +113,9 @@ Closed:
 - RTL freeze at 6db757c, with the goals for the limits (slice die
   76.464 x 166.32 um, top die 192.928 x 723.280 um, die_area_um2 139,539).
 - Slice constraint rebudget, once, from flat-timing-2 (export and retire
-  input hold budget from 0 to -20 ps; runs/rebudget.rst).
+  input hold budget from 0 to -20 ps; runs/rebudget.rst). After it
+  (flat-timing-3) every boundary of all eight instances meets setup and
+  hold in both modes at SS and FF; the worst is +4.1 ps.
 - Slice: a tie cell for each SRAM's write mask, in place of one for all
   704 pins, and a clock tree step that takes a delay buffer off a gated
   branch whose port registers come late (runs/slice_build_6.rst).
@@ -133,15 +132,10 @@ Closed:
   flat timing and skew; each seen to fail on a bad input.
 
 Open:
-- Top: the build of the scripts of commit 1244b9b, with the rebuilt slice of
-  slice-signoff-7, is still to be signed off as a whole, and flat timing,
-  the scan shift and `make scan-inputs` are still to be run on it.
-- Flat timing: on the last pair (flat-timing-2) hold at FF missed by up to
-  8.5 ps (func, 736 endpoints) and 5.1 ps (shift) on the slices' export and
-  retire inputs. The one rebudget of the slice constraint set is made (hold
-  budget of those inputs -20 ps, doc/specification.rst "Port budgets") and
-  the slice is rebuilt on it; flat timing after the rebudget has not been
-  run, so the record of the rebudget has only its before figures.
+- Top: no ECO stage yet. One slew pin (u_spine_mid/place16641/A,
+  0.3283 ns at SS) and one hold path in flat timing (wb_in_data[251] to
+  the south writeback station, -3.1 ps at FF; +0.19 ps at sign-off) need
+  it. A whole sign-off with the new crossing entry is still to be run.
 - Slice: no stage check covers hold; the flow's repairs aim at 10 ps.
 - Slice static IR drop (slice-signoff-7): the SRAM clock buffer of
   u_data_ram3 and a leaf clock buffer sit side by side on a row stub
@@ -165,7 +159,8 @@ and the early sign-off of both levels, and ends with a line
 Other targets: `make signoff` (every level to GDS and its sign-off, outside
 CI; use `make -k`), `make vectors` (test vectors from the reference model),
 `make model` (Murphi models, outside CI), `make place-slice`,
-`make place-top`.
+`make place-top`, `make scan-inputs` (the proof of the functional-mode
+exception on the top's scan inputs, on both routed netlists).
 
 The flow needs OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with
 its slang front end, Verilator, Icarus Verilog, KLayout and the installed
