@@ -115,12 +115,12 @@ route: cts
 
 eco: route
 	$(STAGE) eco --after route --outputs eco.odb eco_timing.txt \
-		--inputs eco.tcl $(SDC_INPUTS) $(FLOW)/common/open.tcl $(FLOW)/common/corners.tcl -- \
+		--inputs eco.tcl $(SDC_INPUTS) $(FLOW)/common/open.tcl $(FLOW)/common/corners.tcl $(FLOW)/common/eco.tcl -- \
 		$(OPENROAD) eco.tcl
 
 final: eco
 	$(STAGE) final --after eco --outputs final.odb final.def final.v \
-		--inputs final.tcl $(FLOW)/common/open.tcl -- \
+		--inputs final.tcl $(FLOW)/common/open.tcl $(FLOW)/common/eco.tcl -- \
 		$(OPENROAD) final.tcl
 
 # The technology file names its LEFs relative to the DEF's folder, or the

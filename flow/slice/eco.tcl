@@ -1,5 +1,6 @@
 source ../common/open.tcl
 source ../common/corners.tcl
+source ../common/eco.tcl
 set build $::env(SLICE_BUILD)
 read_repair_corners $build route
 set block [ord::get_db_block]
@@ -14,15 +15,6 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # on the writeback inputs, where a BUFx2 input buffer at the south edge drives
 # 120 um or more to the station. The routed slice is repaired on its own
 # extraction, one set of rules for both corners.
-proc extract {build name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $build/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/$name.spef
-  }
-}
-
 extract $build eco_before
 report_corners "routed, extracted"
 report_check_types -max_slew -max_capacitance -violators > $build/eco_before.txt
@@ -73,74 +65,8 @@ foreach name [dict keys $leaves] {
 }
 puts [format "register clock slew before the ECO: %.1f ps (%s)" {*}[worst_clock_slew]]
 
-proc footprint {block} {
-  set cells {}
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
-
-# repair_design finds the extracted slews above its margin but sizes the
-# repeaters on its own wire estimate, so it left a BUFx16f driving 150 um to
-# out_data[181] at 319 ps, and the reroute took it to 333. Such loads and the
-# far loads of new hold cells get a buffer halfway along the wire instead.
-proc split_wires {block extracted} {
-  set bound [expr {0.85 * [sta::max_slew_check_limit]}]
-  set reach [expr {25 * [$block getDbUnitsPerMicron]}]
-  set loads {}
-  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    set net [$iterm getNet]
-    set slow [expr {[get_property $pin slew_max] > $bound}]
-    if {!$slow && [dict exists $extracted [$net getName]]} {
-      continue
-    }
-    set source [lsearch -inline -not -exact [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : ""}}] ""]
-    if {$source eq ""} {
-      continue
-    }
-    lassign [$source getAvgXY] - x0 y0
-    lassign [$iterm getAvgXY] - x1 y1
-    set far [expr {abs($x1 - $x0) + abs($y1 - $y0) > $reach}]
-    set hold [string match HB* [[[$source getInst] getMaster] getName]]
-    if {$slow || ($far && $hold)} {
-      dict lappend loads [$net getName] [list $iterm $pin]
-    }
-  }
-
-  set microns [$block getDbUnitsPerMicron]
-  dict for {name group} $loads {
-    set source [lsearch -inline -not -exact [lmap term [[$block findNet $name] getITerms] {expr {[$term isOutputSignal] ? $term : ""}}] ""]
-    lassign [$source getAvgXY] - x0 y0
-    set x 0
-    set y 0
-    foreach load $group {
-      lassign [[lindex $load 0] getAvgXY] - x1 y1
-      set x [expr {$x + $x1}]
-      set y [expr {$y + $y1}]
-    }
-    set x [expr {($x0 + $x / [llength $group]) / 2.0 / $microns}]
-    set y [expr {($y0 + $y / [llength $group]) / 2.0 / $microns}]
-    set pins [lmap load $group {lindex $load 1}]
-    puts [format "split %s at (%.1f, %.1f) for %d loads" $name $x $y [llength $pins]]
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-      -location [list $x $y] -buffer_name split_buffer -net_name split_net
-  }
-  return [dict size $loads]
-}
-
 # edits
-set extracted {}
-foreach net [$block getNets] {
-  dict set extracted [$net getName] 1
-}
-remove_fillers
-global_route -start_incremental
-set before [footprint $block]
+lassign [begin_edits $block] extracted before
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_buffer_percent 5 -verbose
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -verbose
@@ -161,22 +87,7 @@ check_placement
 # markers, so every signal wire is dropped and the slice is routed again
 # along the guides, which global routing renews for the nets whose cells are
 # new, resized or moved.
-set after [footprint $block]
-set touched 0
-dict for {name cell} $after {
-  set filler [expr {[[[$block findInst $name] getMaster] getType] eq "CORE_SPACER"}]
-  if {!$filler && !([dict exists $before $name] && [dict get $before $name] eq $cell)} {
-    incr touched
-  }
-}
-set dropped 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr dropped
-  }
-}
-puts "$touched cells new, resized or moved; wires of $dropped nets dropped"
+drop_signal_wires $block $before
 global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 global_connect
 check_supplies $block
@@ -184,12 +95,7 @@ check_supplies $block
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 check_antennas -report_file $build/eco_antennas.rpt
 
-set markers 0
-if {[file exists $build/eco_drc.rpt]} {
-  set report [open $build/eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
-}
+set markers [router_markers $build/eco_drc.rpt]
 puts "router markers: $markers"
 if {![design_is_routed]} {
   error "the design has unrouted nets"

@@ -1,4 +1,5 @@
 source ../common/open.tcl
+source ../common/eco.tcl
 set build $::env(SLICE_BUILD)
 read_stage $build eco
 set block [ord::get_db_block]
@@ -10,16 +11,7 @@ check_supplies $block
 save_stage $build final
 write_def $build/final.def
 
-# the netlist without taps, fill and decap, which have no function
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build/final.v
+write_function_netlist $build/final.v
 
 report_design_area
 report_cell_usage

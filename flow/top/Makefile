@@ -5,7 +5,7 @@
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/top
 FLOW := $(ROOT)/flow
-THREADS := 6
+THREADS := 10
 STAGE := python3 $(FLOW)/common/stage.py --build $(BUILD)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
@@ -103,7 +103,7 @@ place: global
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: cts route final gds abstract picture
+.PHONY: cts route eco final gds abstract picture
 
 # corner libraries, extraction rules and stream settings for the stages after placement
 $(BUILD)/corners.mk: config.mk Makefile
@@ -124,12 +124,18 @@ cts: place
 
 route: cts
 	$(STAGE) 6_route --after 5_cts --outputs 6_route.odb \
-		--inputs route.tcl supplies.tcl $(CORNERS) $(COMMON) $(CONSTRAINTS) -- \
+		--inputs route.tcl supplies.tcl $(CORNERS) $(COMMON) $(FLOW)/common/eco.tcl $(CONSTRAINTS) -- \
 		$(OPENROAD) route.tcl
 
-final: route
-	$(STAGE) 7_final --after 6_route --outputs final.odb final.def final.v final.spef \
-		--inputs final.tcl supplies.tcl $(CORNERS) $(COMMON) $(CONSTRAINTS) -- \
+# repairs on the routed top's own extraction, rerouting only the nets touched
+eco: route
+	$(STAGE) 6_eco --after 6_route --outputs 6_eco.odb \
+		--inputs eco.tcl supplies.tcl $(CORNERS) $(COMMON) $(FLOW)/common/eco.tcl $(CONSTRAINTS) -- \
+		$(OPENROAD) eco.tcl
+
+final: eco
+	$(STAGE) 7_final --after 6_eco --outputs final.odb final.def final.v final.spef \
+		--inputs final.tcl supplies.tcl $(CORNERS) $(COMMON) $(FLOW)/common/eco.tcl $(CONSTRAINTS) -- \
 		$(OPENROAD) final.tcl
 
 # The slices come from the slice's own GDS. Its SRAMs have no layout in the

@@ -186,7 +186,11 @@ proc pad_hold {hold_margin setup_margin {parasitics -placement}} {
       }
       incr added
     }
-    estimate_parasitics $parasitics
+    # on extracted parasitics nothing is estimated: a pad sits at its pin,
+    # so the wires that it splits keep nearly the extracted load
+    if {$parasitics ne ""} {
+      estimate_parasitics $parasitics
+    }
     incr total $added
     puts "hold pads, round $round: [dict size $needs] places short, $added pads added, $blocked held back by setup"
     if {$added == 0} {

@@ -1,52 +1,23 @@
 source ../common/open.tcl
+source ../common/eco.tcl
 source corners.tcl
 source supplies.tcl
 set build $::env(TOP_BUILD)
-read_repair_corners $build 6_route
+read_repair_corners $build 6_eco
 set block [ord::get_db_block]
 global_connect
 check_supplies $block
 check_regions $block
 
-# A net that shares its name with an instance (a hold pad and its output
-# net, both named by insert_buffer) breaks the netlist, where both are in
-# one namespace, and the SPEF. Such nets take a suffix.
-set instances {}
-foreach inst [$block getInsts] {
-  dict set instances [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-  if {[dict exists $instances [$net getName]]} {
-    set name [$net getName]_net
-    if {[$block findNet $name] ne "NULL" || ![$net rename $name]} {
-      error "net [$net getName] cannot take the name $name"
-    }
-    incr renamed
-  }
-}
-puts "$renamed nets renamed apart from instances"
+separate_net_names $block
 
 # hand-off views, written ahead of extraction, which drops the router's patches
 save_stage $build final
 write_def $build/final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build/final.v
+write_function_netlist $build/final.v
 
 # extracted parasitics, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
-}
+extract $build final
 
 # functional mode as sign-off reads it, then with the scan paths
 set ::clock_tree_built 1

@@ -1,4 +1,5 @@
 source ../common/open.tcl
+source ../common/eco.tcl
 source corners.tcl
 source supplies.tcl
 set build $::env(TOP_BUILD)
@@ -67,12 +68,7 @@ detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/logs
 # ASAP7 has no antenna rules, so the check is run and expected empty
 check_antennas -report_file $build/reports/route_antennas.rpt
 
-set markers 0
-if {[file exists $build/reports/route_drc.rpt]} {
-  set report [open $build/reports/route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
-}
+set markers [router_markers $build/reports/route_drc.rpt]
 puts "router markers: $markers"
 if {![design_is_routed]} {
   error "the design has unrouted nets"
