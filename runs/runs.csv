@@ -24,3 +24,5 @@ top-route-4,1244b9b,smm_top,routed and extracted with the slice of slice-signoff
 top-signoff-5,1244b9b,smm_top,whole sign-off of top-route-4 (FAIL: crossings; electrical one slew pin; levels),17.2 (SS),0,0.19,0,0 (DRC pass),138481,3604,not recorded,top_signoff_5.txt
 flat-timing-3,1244b9b,both,flat timing after the rebudget (every slice boundary passes; one top hold miss),22.1 (func SS),0,-3.1 (func FF),0,0,not recorded,not recorded,not recorded,rebudget.rst
 scan-shift-top-3,1244b9b,both,scan shift through nine chains of 47039 flops (PASS),not run,not run,not run,not run,not run,not recorded,not recorded,not recorded,top_route_4.rst
+slice-signoff-8,806effa,smm_slice,rebuilt with straps at the far row ends and signed off (FAIL: only the pending row of the IR miss; nothing failed under it),34.3 (SS),0,6.0,0,0,12198,4392,not recorded,slice_build_7.rst
+slice-signoff-9,806effa,smm_slice,whole sign-off of the same build with the IR row removed (SIGNOFF PASS),34.3 (SS),0,6.0,0,0,12198,4392,not recorded,slice_signoff_9.txt

@@ -20,13 +20,13 @@ AXI4-Lite register block, counters and the ends of the writeback bus.
 The design is **not signed off**. Both levels are routed and streamed to
 GDS, and both have had a whole sign-off run:
 
-- `smm_slice`: **SIGNOFF OPEN** (slice-signoff-7, rebuilt on the scripts
-  of commit 1244b9b after the one rebudget of its constraint set; record in
-  runs/slice_build_6.rst, excerpt in runs/slice_signoff_7.txt). 27 groups
-  pass; the static IR drop misses (1.06% on VDD, 1.43% on VSS against
-  1.0%, listed in signoff/pending) at two clock buffers on a short rail
-  stub between macros. Setup +25.9 ps, hold +7.6 ps. The build before it
-  (slice-signoff-5, commit 9771b71) passed.
+- `smm_slice`: **SIGNOFF PASS** (slice-signoff-9, the build of
+  slice build 7 on the scripts of commit 806effa; record in
+  runs/slice_build_7.rst, excerpt in runs/slice_signoff_9.txt). 28 groups
+  pass; setup +34.3 ps, hold +6.0 ps, static drop 0.38% on VDD and 0.39%
+  on VSS. The power grid stage now puts a strap pair over any row end more
+  than half a strap pitch from a strap, which took away the IR miss of
+  slice-signoff-7 (1.06% and 1.43%).
 - `smm_top`: **SIGNOFF FAIL** on its last whole run (top-signoff-5, the
   build top-route-4 on the scripts of commit 1244b9b with the slice of
   slice-signoff-7; record in runs/top_route_4.rst, excerpt in
@@ -50,12 +50,12 @@ that remains is in the layout flow or the slice's constraints.
 | Export to depth-test port, row at the head | at most 8 cycles | 7 (8 at two quad lanes) | slice-signoff-4, 8941156; `make lanes`, 650e907 |
 | Coverage, lines and branches | at least 90% | 100%, 100% | slice-signoff-5, 9771b71 |
 | Mutants caught | 26 of 30, 14 of 20 in control | all, at both levels (6 of the slice's drawn set aside by the tool's rules) | slice-signoff-5, top-signoff-4 |
-| Slice setup at SS, routed, func | slack not negative | +25.9 ps | slice-signoff-7, 1244b9b |
-| Slice hold, routed | slack not negative | +7.6 ps | slice-signoff-7, 1244b9b |
-| Slice slew | 0.32 ns | no pin over | slice-signoff-7, 1244b9b |
-| Slice static IR drop | 1.0% | 1.06% VDD, 1.43% VSS (open; 0.95% on slice-signoff-5) | slice-signoff-7, 1244b9b |
-| Slice port skew, clock slew at TT | 47 ps; 60 ps | 23.6 ps; 54.0 ps | slice-signoff-7, 1244b9b |
-| Slice DRC, LVS | clean | clean | slice-signoff-7, 1244b9b |
+| Slice setup at SS, routed, func | slack not negative | +34.3 ps | slice-signoff-9, 806effa |
+| Slice hold, routed | slack not negative | +6.0 ps | slice-signoff-9, 806effa |
+| Slice slew | 0.32 ns | no pin over | slice-signoff-9, 806effa |
+| Slice static IR drop | 1.0% | 0.38% VDD, 0.39% VSS | slice-signoff-9, 806effa |
+| Slice port skew, clock slew at TT | 47 ps; 60 ps | 25.7 ps (35.3 ps at SS); 44.7 ps | slice-signoff-9, 806effa |
+| Slice DRC, LVS | clean | clean | slice-signoff-9, 806effa |
 | Top setup at SS, routed, func | slack not negative | +17.2 ps (sign-off), +22.1 ps flat | top-signoff-5, flat-timing-3, 1244b9b |
 | Top hold, routed | slack not negative | +0.19 ps (sign-off); -3.1 ps flat at FF on one top path (open) | top-signoff-5, flat-timing-3 |
 | Top static IR drop | 2.0% | pass | top-signoff-5 |
@@ -137,10 +137,9 @@ Open:
   the south writeback station, -3.1 ps at FF; +0.19 ps at sign-off) need
   it. A whole sign-off with the new crossing entry is still to be run.
 - Slice: no stage check covers hold; the flow's repairs aim at 10 ps.
-- Slice static IR drop (slice-signoff-7): the SRAM clock buffer of
-  u_data_ram3 and a leaf clock buffer sit side by side on a row stub
-  between macros that ends at x 38.9 um, which the grid feeds only from
-  far. The placement of clock buffers on such stubs is still to be barred.
+- Slice: the route stage still counts its router markers with its own
+  copy of the code that the shared helper now holds; it moves at the next
+  slice rebuild.
 - The duplicates scan lists the router marker count in the slice route,
   slice ECO and top route scripts, and the physical cell list in both
   final scripts, as repeated code.
