@@ -26,3 +26,10 @@ flat-timing-3,1244b9b,both,flat timing after the rebudget (every slice boundary 
 scan-shift-top-3,1244b9b,both,scan shift through nine chains of 47039 flops (PASS),not run,not run,not run,not run,not run,not recorded,not recorded,not recorded,top_route_4.rst
 slice-signoff-8,806effa,smm_slice,rebuilt with straps at the far row ends and signed off (FAIL: only the pending row of the IR miss; nothing failed under it),34.3 (SS),0,6.0,0,0,12198,4392,not recorded,slice_build_7.rst
 slice-signoff-9,806effa,smm_slice,whole sign-off of the same build with the IR row removed (SIGNOFF PASS),34.3 (SS),0,6.0,0,0,12198,4392,not recorded,slice_signoff_9.txt
+top-eco-1,806effa (trial),smm_top,ECO stage on the database of top-route-4 before its setup step (flow figures on its own extraction; 0 markers; 0 slew or load violators),17.1 (SS),0,5.9 (FF),0,0,138481,not recorded,not recorded,top_route_5.rst
+top-route-5,7ea6246,smm_top,routed with ECO stage and extracted with the slice of slice-signoff-9 at 10 threads (flow figures),34.1 (SS),0,9.5 (FF),0,0,138481,not recorded,not recorded,top_route_5.rst
+top-signoff-6,7ea6246,smm_top,whole sign-off of top-route-5 with no pending row (SIGNOFF PASS),35.0 (SS),0,9.5,0,0 (DRC pass),138481,3604,not recorded,top_signoff_6.txt
+flat-timing-4,7ea6246,both,flat timing of top-route-5 and the slice of slice-signoff-9 (PASS; every slice boundary passes),40.1 (func SS),0,7.2 (func FF),0,0,not recorded,not recorded,not recorded,top_route_5.rst
+scan-shift-top-4,7ea6246,both,scan shift through nine chains of 47039 flops (PASS),not run,not run,not run,not run,not run,not recorded,not recorded,not recorded,top_route_5.rst
+scan-shift-slice-1,806effa,smm_slice,scan shift through four chains of 5367 flops on the slice of slice-signoff-9 (PASS),not run,not run,not run,not run,not run,12198,4392,not recorded,top_route_5.rst
+scan-inputs-2,7ea6246,both,scan_in[0..7] reach only their slices' first scan input (PASS),not run,not run,not run,not run,not run,not recorded,not recorded,not recorded,top_route_5.rst

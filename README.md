@@ -17,25 +17,29 @@ AXI4-Lite register block, counters and the ends of the writeback bus.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed and streamed to
-GDS, and both have had a whole sign-off run:
+Both levels are **signed off**: the installed `signoff` command gives
+SIGNOFF PASS on each, with no pending row, in both modes at SS, TT and FF
+on extracted parasitics.
 
-- `smm_slice`: **SIGNOFF PASS** (slice-signoff-9, the build of
-  slice build 7 on the scripts of commit 806effa; record in
-  runs/slice_build_7.rst, excerpt in runs/slice_signoff_9.txt). 28 groups
-  pass; setup +34.3 ps, hold +6.0 ps, static drop 0.38% on VDD and 0.39%
-  on VSS. The power grid stage now puts a strap pair over any row end more
-  than half a strap pitch from a strap, which took away the IR miss of
-  slice-signoff-7 (1.06% and 1.43%).
-- `smm_top`: **SIGNOFF FAIL** on its last whole run (top-signoff-5, the
-  build top-route-4 on the scripts of commit 1244b9b with the slice of
-  slice-signoff-7; record in runs/top_route_4.rst, excerpt in
-  runs/top_signoff_5.txt). 26 groups pass, equiv, rtl, DRC and LVS among
-  them; setup +17.2 ps, hold +0.19 ps. Three groups failed: crossings (the
-  scan inputs into the slices had no entry; the entry that lands here
-  passes `--only crossings`), electrical (one pin at 0.3283 ns against the
-  0.32 ns slew limit) and levels (the slice's IR miss). The last two are in
-  signoff/pending. The whole run was not repeated with the entry.
+- `smm_slice`: **SIGNOFF PASS** (slice-signoff-9, slice build 7 on the
+  scripts of commit 806effa; record in runs/slice_build_7.rst, excerpt in
+  runs/slice_signoff_9.txt). 28 groups pass; setup +34.3 ps, hold
+  +6.0 ps, static drop 0.38% on VDD and 0.39% on VSS. The power grid stage
+  now puts a strap pair over any row end more than half a strap pitch from
+  a strap, which took away the IR miss of slice-signoff-7 (1.06% and
+  1.43%).
+- `smm_top`: **SIGNOFF PASS** (top-signoff-6, the build top-route-5 on the
+  scripts of commit 7ea6246 with the slice of slice-signoff-9; record in
+  runs/top_route_5.rst, excerpt in runs/top_signoff_6.txt). 29 groups
+  pass; setup +35.0 ps, hold +9.5 ps, no slew pin over the limit (worst
+  0.2786 ns), static drop 0.905% on VDD and 0.784% on VSS, DRC and LVS
+  clean, levels pass on the slice's own report. The new ECO stage on the
+  routed top's extraction pads hold, splits slow wires and routes the top
+  again; it took away the slew pin and the flat hold miss of top-route-4.
+- Flat timing of both levels (flat-timing-4) passes in both modes at SS
+  and FF: setup +40.1 ps, hold +7.2 ps; every boundary of all eight slice
+  instances passes, the worst +12.8 ps. Skew through the hierarchy 76.4 ps
+  against 100 ps. Scan shift through every chain of both levels passes.
 
 The spine now has one mid station for all eight slices (design review
 rows 14 and 15), which took the top's global route from an overflow of
@@ -56,20 +60,22 @@ that remains is in the layout flow or the slice's constraints.
 | Slice static IR drop | 1.0% | 0.38% VDD, 0.39% VSS | slice-signoff-9, 806effa |
 | Slice port skew, clock slew at TT | 47 ps; 60 ps | 25.7 ps (35.3 ps at SS); 44.7 ps | slice-signoff-9, 806effa |
 | Slice DRC, LVS | clean | clean | slice-signoff-9, 806effa |
-| Top setup at SS, routed, func | slack not negative | +17.2 ps (sign-off), +22.1 ps flat | top-signoff-5, flat-timing-3, 1244b9b |
-| Top hold, routed | slack not negative | +0.19 ps (sign-off); -3.1 ps flat at FF on one top path (open) | top-signoff-5, flat-timing-3 |
-| Top static IR drop | 2.0% | pass | top-signoff-5 |
-| Top slew | 0.32 ns | one pin at 0.3283 ns (open) | top-signoff-5 |
-| Top global route overflow, router markers | none | 0, 0 | top-route-4 |
-| Flat timing, both modes, SS and FF | slack not negative | setup +22.1 ps; hold -3.1 ps at FF, 1 endpoint inside the top (open); every slice boundary passes | flat-timing-3 |
-| Skew through the hierarchy | 100 ps | 79.7 ps at SS within clk; 26.2 ps aclk to its clk partners | flat-timing-3 |
-| Scan shift through every chain | chains intact | slice 4 chains, top 9 chains of 47,039 flops: pass | scan-shift-top-3 |
-| Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core | slice-signoff-5 |
-| Top die | about 188 x 710 um | 192.9 x 723.3 um | top-route-2 |
+| Top setup at SS, routed, func | slack not negative | +35.0 ps (sign-off), +40.1 ps flat | top-signoff-6, flat-timing-4, 7ea6246 |
+| Top hold, routed | slack not negative | +9.5 ps (sign-off), +7.2 ps flat at FF | top-signoff-6, flat-timing-4, 7ea6246 |
+| Top static IR drop | 2.0% | 0.905% VDD, 0.784% VSS | top-signoff-6, 7ea6246 |
+| Top slew | 0.32 ns | no pin over; worst 0.2786 ns at SS | top-signoff-6, 7ea6246 |
+| Top global route overflow, router markers | none | 0; 0 after route and after the ECO | top-route-5, 7ea6246 |
+| Flat timing, both modes, SS and FF | slack not negative | setup +40.1 ps, hold +7.2 ps; every slice boundary passes, worst +12.8 ps | flat-timing-4, 7ea6246 |
+| Skew through the hierarchy | 100 ps | 76.4 ps at SS within clk; 36.8 ps aclk to its clk partners | flat-timing-4, 7ea6246 |
+| Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass | scan-shift-slice-1, scan-shift-top-4, 7ea6246 |
+| Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 53.6% placed, 61.3% final | slice-signoff-9, 806effa |
+| Top die | about 188 x 710 um | 192.9 x 723.3 um (139,540 um2) | top-signoff-6, 7ea6246 |
 
-The runs top-route-4, top-signoff-5, flat-timing-3 and scan-shift-top-3
-come from one build of the top on the scripts of commit 1244b9b, with the
-slice of slice-signoff-7 (runs/top_route_4.rst).
+The runs top-route-5, top-signoff-6, flat-timing-4, scan-shift-top-4 and
+scan-inputs-2 come from one build of the top on the scripts of commit
+7ea6246, with the slice of slice-signoff-9 (runs/top_route_5.rst). The
+SLVT share is 8.6% of the slice's cells, 6.7% of the top's own and 8.4% of
+the whole (tests/design_figures.py on the same databases).
 
 Every figure that involves the SRAM rests on its typical-only Liberty
 view, so all timing and power figures are estimates.
@@ -102,14 +108,21 @@ Closed:
   slices' registers (runs/top_route_2.rst). Hold, clock slew and the
   counters' reset slew pass at sign-off; flat skew is 73.2 ps.
 - Top power grid: M7 pairs astride each slice's middle line, 2 um M8
-  straps, M9 bands of 2 um straps under 19 um bump pads; 0.90% of static
-  drop on VDD.
+  straps, M9 bands of 2 um straps under 19 um bump pads; 0.905% of static
+  drop on VDD at sign-off (top-signoff-6).
 - Top abstract and timing views (`make -C flow/top abstract`): LEF, and a
   Liberty view for each corner written in a session of its own from the
-  constraints without their driving cell. Written on the build of
-  top-route-2; no consumer reads them yet.
+  constraints without their driving cell. Written again on the build of
+  top-route-5 (184 s); no consumer reads them yet.
 - Slice ECO stage: no slew pin after its reroute, and checks that fail the
   stage on a slew, load or clock slew miss (runs/slice_eco_3.rst).
+- Top ECO stage (flow/top/eco.tcl): setup repair to a 10 ps margin, hold
+  pads below 8 ps, wires split above 85% of the slew limit, all on the
+  routed top's own extraction, then fill, a new route and a new
+  extraction; the stage fails on a router marker or a slew or load
+  violator (runs/top_route_5.rst).
+- Slice power grid: straps over every row end more than half a pitch from
+  a strap; static drop 0.38% (runs/slice_build_7.rst).
 - RTL freeze at 6db757c, with the goals for the limits (slice die
   76.464 x 166.32 um, top die 192.928 x 723.280 um, die_area_um2 139,539).
 - Slice constraint rebudget, once, from flat-timing-2 (export and retire
@@ -132,17 +145,19 @@ Closed:
   flat timing and skew; each seen to fail on a bad input.
 
 Open:
-- Top: no ECO stage yet. One slew pin (u_spine_mid/place16641/A,
-  0.3283 ns at SS) and one hold path in flat timing (wb_in_data[251] to
-  the south writeback station, -3.1 ps at FF; +0.19 ps at sign-off) need
-  it. A whole sign-off with the new crossing entry is still to be run.
-- Slice: no stage check covers hold; the flow's repairs aim at 10 ps.
+- Slice: no stage check covers hold; the flow's repairs aim at 10 ps, and
+  the figure stands only in sign-off (+6.0 ps on slice-signoff-9).
 - Slice: the route stage still counts its router markers with its own
-  copy of the code that the shared helper now holds; it moves at the next
-  slice rebuild.
-- The duplicates scan lists the router marker count in the slice route,
-  slice ECO and top route scripts, and the physical cell list in both
-  final scripts, as repeated code.
+  code in place of the shared helper that the ECO and top stages now use;
+  it moves at the next slice rebuild, which would need the slice signed
+  off again.
+- The slice clock pins spread 6.4 ps at the top (top-route-5; 0.7 ps on
+  top-route-2) with the same trunk scripts; the cause was not looked into.
+  Flat skew stays within its target.
+- The top's ECO stage routes the whole top again (about 30 minutes at 10
+  threads), since the router routes every net of a database read from disk.
+- Every timing and power figure through the SRAM rests on its typical-only
+  Liberty view.
 
 ## Use
 
