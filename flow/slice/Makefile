@@ -110,12 +110,12 @@ cts: place $(BUILD)/corners.mk
 
 route: cts
 	$(STAGE) route --after cts --outputs route.odb \
-		--inputs route.tcl $(SDC_INPUTS) $(FLOW)/common/open.tcl $(FLOW)/common/corners.tcl -- \
+		--inputs route.tcl $(SDC_INPUTS) $(FLOW)/common/open.tcl $(FLOW)/common/corners.tcl $(FLOW)/common/eco.tcl -- \
 		$(OPENROAD) route.tcl
 
 eco: route
 	$(STAGE) eco --after route --outputs eco.odb eco_timing.txt \
-		--inputs eco.tcl $(SDC_INPUTS) $(FLOW)/common/open.tcl $(FLOW)/common/corners.tcl $(FLOW)/common/eco.tcl -- \
+		--inputs eco.tcl hold_check.tcl $(SDC_INPUTS) $(FLOW)/common/open.tcl $(FLOW)/common/corners.tcl $(FLOW)/common/eco.tcl -- \
 		$(OPENROAD) eco.tcl
 
 final: eco

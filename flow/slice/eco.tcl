@@ -1,6 +1,7 @@
 source ../common/open.tcl
 source ../common/corners.tcl
 source ../common/eco.tcl
+source hold_check.tcl
 set build $::env(SLICE_BUILD)
 read_repair_corners $build route
 set block [ord::get_db_block]
@@ -126,6 +127,9 @@ puts "slew and capacitance violators after the ECO: $violators"
 if {$violators > 0} {
   error "$violators slew or capacitance violators left, listed in $build/eco_after.txt"
 }
+
+# hold on the extraction, which no earlier stage checks
+check_hold 0.0
 
 # Signoff allows 60 ps at register clock pins at the typical corner, and the
 # worst of them read at least 1.10 times that at the slow corner.

@@ -1,5 +1,6 @@
 source ../common/open.tcl
 source ../common/corners.tcl
+source ../common/eco.tcl
 set build $::env(SLICE_BUILD)
 read_repair_corners $build cts
 set block [ord::get_db_block]
@@ -58,12 +59,7 @@ detailed_route -output_drc $build/route_drc.rpt -output_maze $build/logs/route_m
 # ASAP7 has no antenna rules, so the check is run and expected empty
 check_antennas -report_file $build/route_antennas.rpt
 
-set markers 0
-if {[file exists $build/route_drc.rpt]} {
-  set report [open $build/route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
-}
+set markers [router_markers $build/route_drc.rpt]
 puts "router markers: $markers"
 if {![design_is_routed]} {
   error "the design has unrouted nets"
