@@ -39,9 +39,14 @@ proc extract {build name} {
 # far loads of new hold cells get a buffer halfway along the wire instead.
 # Pins of hardened blocks are left out unless asked for: the slice leaves its
 # SRAMs' pins alone, the top takes the slices' pins in.
-proc split_wires {block extracted {blocks 0}} {
+# With a long reach in um, a load that far from its driver is split from half
+# the slew limit: the reroute drops every wire, and on one slice build it took
+# a 135 um writeback input from 198 to 358 ps against 320.
+proc split_wires {block extracted {blocks 0} {long 0}} {
   set bound [expr {0.85 * [sta::max_slew_check_limit]}]
+  set long_bound [expr {0.5 * [sta::max_slew_check_limit]}]
   set reach [expr {25 * [$block getDbUnitsPerMicron]}]
+  set long_reach [expr {$long * [$block getDbUnitsPerMicron]}]
   set loads {}
   foreach pin [get_pins -hierarchical * -filter "direction == input"] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -49,8 +54,10 @@ proc split_wires {block extracted {blocks 0}} {
       continue
     }
     set net [$iterm getNet]
-    set slow [expr {[get_property $pin slew_max] > $bound}]
-    if {!$slow && [dict exists $extracted [$net getName]]} {
+    set slew [get_property $pin slew_max]
+    set slow [expr {$slew > $bound}]
+    set was_extracted [dict exists $extracted [$net getName]]
+    if {!$slow && $was_extracted && ($long == 0 || $slew <= $long_bound)} {
       continue
     }
     set source [lsearch -inline -not -exact [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : ""}}] ""]
@@ -59,9 +66,11 @@ proc split_wires {block extracted {blocks 0}} {
     }
     lassign [$source getAvgXY] - x0 y0
     lassign [$iterm getAvgXY] - x1 y1
-    set far [expr {abs($x1 - $x0) + abs($y1 - $y0) > $reach}]
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set far [expr {$distance > $reach}]
     set hold [string match HB* [[[$source getInst] getMaster] getName]]
-    if {$slow || ($far && $hold)} {
+    set stretched [expr {$long > 0 && $was_extracted && $distance > $long_reach && $slew > $long_bound}]
+    if {$slow || ($far && $hold) || $stretched} {
       dict lappend loads [$net getName] [list $iterm $pin]
     }
   }

@@ -66,64 +66,80 @@ foreach name [dict keys $leaves] {
 }
 puts [format "register clock slew before the ECO: %.1f ps (%s)" {*}[worst_clock_slew]]
 
-# edits
-lassign [begin_edits $block] extracted before
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 15 -repair_tns 100 -max_buffer_percent 5 -verbose
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -verbose
-repair_design -slew_margin 15 -cap_margin 15
+# One round: edits on the last extraction, a new route of every signal net,
+# and a new extraction; it returns the count of slew and capacitance
+# violators on that extraction.
+proc eco_round {block build round} {
+  lassign [begin_edits $block] extracted before
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -max_buffer_percent 5 -verbose
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -verbose
+  repair_design -slew_margin 15 -cap_margin 15
 
-# The halves of a split wire carry no parasitics until the slice is extracted
-# again, so they read fast. Splitting ahead of the hold repair made it add two
-# hold cells on out_data[61] and cost 28 ps of setup. The split loads had 36 ps
-# of hold or more on the last extraction.
-puts "wires split: [split_wires $block $extracted]"
-report_corners "edits, before the reroute"
-detailed_placement
-filler_placement $::env(FILL_CELLS)
-check_placement
+  # The halves of a split wire carry no parasitics until the slice is
+  # extracted again, so they read fast. Splitting ahead of the hold repair
+  # made it add two hold cells on out_data[61] and cost 28 ps of setup. The
+  # split loads had 36 ps of hold or more on the last extraction.
+  puts "wires split: [split_wires $block $extracted]"
+  report_corners "round $round: edits, before the reroute"
+  detailed_placement
+  filler_placement $::env(FILL_CELLS)
+  check_placement
 
-# The detailed router routes every net that has a guide. With the old wires
-# left in place beside the touched nets, its first pass reported 1.37 million
-# markers, so every signal wire is dropped and the slice is routed again
-# along the guides, which global routing renews for the nets whose cells are
-# new, resized or moved.
-drop_signal_wires $block $before
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
-global_connect
-check_supplies $block
+  # The detailed router routes every net that has a guide. With the old
+  # wires left in place beside the touched nets, its first pass reported
+  # 1.37 million markers, so every signal wire is dropped and the slice is
+  # routed again along the guides, which global routing renews for the nets
+  # whose cells are new, resized or moved.
+  drop_signal_wires $block $before
+  global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+  global_connect
+  check_supplies $block
 
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-check_antennas -report_file $build/eco_antennas.rpt
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  check_antennas -report_file $build/eco_antennas.rpt
 
-set markers [router_markers $build/eco_drc.rpt]
-puts "router markers: $markers"
-if {![design_is_routed]} {
-  error "the design has unrouted nets"
+  set markers [router_markers $build/eco_drc.rpt]
+  puts "round $round router markers: $markers"
+  if {![design_is_routed]} {
+    error "the design has unrouted nets"
+  }
+  if {$markers > 0} {
+    error "detailed routing left $markers markers, listed in $build/eco_drc.rpt"
+  }
+
+  # The stage is saved ahead of extraction, which rewrites the wires without
+  # the router's patch shapes (46,940 in the DEF before, 2,028 after).
+  save_stage $build eco
+
+  extract $build eco_after
+  report_corners "round $round: after the ECO, extracted"
+  report_check_types -max_slew -max_capacitance -violators -scenes {slow fast} > $build/eco_after.txt
+  set report [open $build/eco_after.txt]
+  set violators [regexp -all -line {\(VIOLATED\)\s*$} [read $report]]
+  close $report
+  puts "round $round slew and capacitance violators: $violators"
+  return $violators
 }
 
-# The stage is saved ahead of extraction, which rewrites the wires without
-# the router's patch shapes (46,940 in the DEF before, 2,028 after).
-save_stage $build eco
+# The reroute drops every wire, so a wire can come back slower than the one
+# that the edits were judged on: a clean rebuild's first round took a 135 um
+# writeback input from 198 to 358 ps against 320, and the hold of
+# wb_in_data[177] to +1.1 ps. A second round, on the new extraction, is run
+# when the first leaves a slew or capacitance violator or a hold miss.
+set violators [eco_round $block $build 1]
+if {$violators > 0 || [worst_hold] < 0.0} {
+  file copy -force $build/eco_after.txt $build/eco_after_round1.txt
+  set violators [eco_round $block $build 2]
+}
 
-extract $build eco_after
-report_corners "after the ECO, extracted"
-report_check_types -max_slew -max_capacitance -violators -scenes {slow fast} > $build/eco_after.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
   -fields {fanout capacitance slew} > $build/eco_timing.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
   -fields {fanout capacitance slew} >> $build/eco_timing.txt
 report_design_area
 
-if {$markers > 0} {
-  error "detailed routing left $markers markers, listed in $build/eco_drc.rpt"
-}
-
 # electrical check on the extraction
-set report [open $build/eco_after.txt]
-set violators [regexp -all -line {\(VIOLATED\)\s*$} [read $report]]
-close $report
-puts "slew and capacitance violators after the ECO: $violators"
 if {$violators > 0} {
   error "$violators slew or capacitance violators left, listed in $build/eco_after.txt"
 }

@@ -11,3 +11,12 @@ proc check_hold {floor} {
     }
   }
 }
+
+# the worst hold slack over both corners, in ps
+proc worst_hold {} {
+  set worst 1e9
+  foreach name {slow fast} {
+    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $name] min]])}]
+  }
+  return $worst
+}
