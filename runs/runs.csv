@@ -33,3 +33,5 @@ flat-timing-4,7ea6246,both,flat timing of top-route-5 and the slice of slice-sig
 scan-shift-top-4,7ea6246,both,scan shift through nine chains of 47039 flops (PASS),not run,not run,not run,not run,not run,not recorded,not recorded,not recorded,top_route_5.rst
 scan-shift-slice-1,806effa,smm_slice,scan shift through four chains of 5367 flops on the slice of slice-signoff-9 (PASS),not run,not run,not run,not run,not run,12198,4392,not recorded,top_route_5.rst
 scan-inputs-2,7ea6246,both,scan_in[0..7] reach only their slices' first scan input (PASS),not run,not run,not run,not run,not run,not recorded,not recorded,not recorded,top_route_5.rst
+slice-eco-4,93a7c8d,smm_slice,clean rebuild on a replaced machine; the ECO stage failed on one slew pin after its reroute (flow figures),20.5 (SS),0,1.1 (SS),0,0,12198,not recorded,not recorded,slice_build_8.rst
+slice-signoff-10,1890905,smm_slice,clean rebuild with a second ECO round and signed off (SIGNOFF PASS),24.6 (SS),0,0.56 (SS),0,0,12198,4395,not recorded,slice_signoff_10.txt

@@ -17,27 +17,30 @@ AXI4-Lite register block, counters and the ends of the writeback bus.
 
 ## Status
 
-Both levels are **signed off**: the installed `signoff` command gives
-SIGNOFF PASS on each, with no pending row, in both modes at SS, TT and FF
-on extracted parasitics.
+The slice is **signed off** on a clean rebuild of the current scripts. The
+top was signed off on the previous slice build (slice build 7), which a
+clean build of the current scripts no longer repeats (runs/slice_build_8.rst),
+so the top's sign-off on the new slice is still to come.
 
-- `smm_slice`: **SIGNOFF PASS** (slice-signoff-9, slice build 7 on the
-  scripts of commit 806effa; record in runs/slice_build_7.rst, excerpt in
-  runs/slice_signoff_9.txt). 28 groups pass; setup +34.3 ps, hold
-  +6.0 ps, static drop 0.38% on VDD and 0.39% on VSS. The power grid stage
-  now puts a strap pair over any row end more than half a strap pitch from
-  a strap, which took away the IR miss of slice-signoff-7 (1.06% and
-  1.43%).
-- `smm_top`: **SIGNOFF PASS** (top-signoff-6, the build top-route-5 on the
-  scripts of commit 7ea6246 with the slice of slice-signoff-9; record in
+- `smm_slice`: **SIGNOFF PASS** (slice-signoff-10, slice build 8 from an
+  empty build folder on the scripts of commit 1890905; record in
+  runs/slice_build_8.rst, excerpt in runs/slice_signoff_10.txt). 28 groups
+  pass; setup +24.6 ps, hold +0.56 ps (a writeback input; +7.6 ps inside
+  the slice), static drop 0.38% on VDD and 0.39% on VSS, port skew 31.3 ps
+  at SS, register clock slew 57.8 ps at TT. The ECO stage now checks hold
+  and runs a second round when the first round's reroute leaves a slew,
+  load or hold miss, as the clean build's did.
+- `smm_top`: **SIGNOFF PASS on the previous slice** (top-signoff-6, the
+  build top-route-5 on the scripts of commit 7ea6246 with the slice of
+  slice-signoff-9, slice build 7; record in
   runs/top_route_5.rst, excerpt in runs/top_signoff_6.txt). 29 groups
   pass; setup +35.0 ps, hold +9.5 ps, no slew pin over the limit (worst
   0.2786 ns), static drop 0.905% on VDD and 0.784% on VSS, DRC and LVS
   clean, levels pass on the slice's own report. The new ECO stage on the
   routed top's extraction pads hold, splits slow wires and routes the top
   again; it took away the slew pin and the flat hold miss of top-route-4.
-- Flat timing of both levels (flat-timing-4) passes in both modes at SS
-  and FF: setup +40.1 ps, hold +7.2 ps; every boundary of all eight slice
+- Flat timing of both levels on the same previous slice (flat-timing-4)
+  passes in both modes at SS and FF: setup +40.1 ps, hold +7.2 ps; every boundary of all eight slice
   instances passes, the worst +12.8 ps. Skew through the hierarchy 76.4 ps
   against 100 ps. Scan shift through every chain of both levels passes.
 
@@ -54,12 +57,12 @@ that remains is in the layout flow or the slice's constraints.
 | Export to depth-test port, row at the head | at most 8 cycles | 7 (8 at two quad lanes) | slice-signoff-4, 8941156; `make lanes`, 650e907 |
 | Coverage, lines and branches | at least 90% | 100%, 100% | slice-signoff-5, 9771b71 |
 | Mutants caught | 26 of 30, 14 of 20 in control | all, at both levels (6 of the slice's drawn set aside by the tool's rules) | slice-signoff-5, top-signoff-4 |
-| Slice setup at SS, routed, func | slack not negative | +34.3 ps | slice-signoff-9, 806effa |
-| Slice hold, routed | slack not negative | +6.0 ps | slice-signoff-9, 806effa |
-| Slice slew | 0.32 ns | no pin over | slice-signoff-9, 806effa |
-| Slice static IR drop | 1.0% | 0.38% VDD, 0.39% VSS | slice-signoff-9, 806effa |
-| Slice port skew, clock slew at TT | 47 ps; 60 ps | 25.7 ps (35.3 ps at SS); 44.7 ps | slice-signoff-9, 806effa |
-| Slice DRC, LVS | clean | clean | slice-signoff-9, 806effa |
+| Slice setup at SS, routed, func | slack not negative | +24.6 ps | slice-signoff-10, 1890905 |
+| Slice hold, routed | slack not negative | +0.56 ps | slice-signoff-10, 1890905 |
+| Slice slew | 0.32 ns | no pin over | slice-signoff-10, 1890905 |
+| Slice static IR drop | 1.0% | 0.38% VDD, 0.39% VSS | slice-signoff-10, 1890905 |
+| Slice port skew, clock slew at TT | 47 ps; 60 ps | 22.1 ps (31.3 ps at SS); 57.8 ps | slice-signoff-10, 1890905 |
+| Slice DRC, LVS | clean | clean | slice-signoff-10, 1890905 |
 | Top setup at SS, routed, func | slack not negative | +35.0 ps (sign-off), +40.1 ps flat | top-signoff-6, flat-timing-4, 7ea6246 |
 | Top hold, routed | slack not negative | +9.5 ps (sign-off), +7.2 ps flat at FF | top-signoff-6, flat-timing-4, 7ea6246 |
 | Top static IR drop | 2.0% | 0.905% VDD, 0.784% VSS | top-signoff-6, 7ea6246 |
@@ -71,9 +74,10 @@ that remains is in the layout flow or the slice's constraints.
 | Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 53.6% placed, 61.3% final | slice-signoff-9, 806effa |
 | Top die | about 188 x 710 um | 192.9 x 723.3 um (139,540 um2) | top-signoff-6, 7ea6246 |
 
-The runs top-route-5, top-signoff-6, flat-timing-4, scan-shift-top-4 and
-scan-inputs-2 come from one build of the top on the scripts of commit
-7ea6246, with the slice of slice-signoff-9 (runs/top_route_5.rst). The
+The top rows (top-route-5, top-signoff-6, flat-timing-4, scan-shift-top-4
+and scan-inputs-2) come from one build of the top on the scripts of commit
+7ea6246, with the slice of slice-signoff-9, slice build 7
+(runs/top_route_5.rst), not with the slice of slice-signoff-10. The
 SLVT share is 8.6% of the slice's cells, 6.7% of the top's own and 8.4% of
 the whole (tests/design_figures.py on the same databases).
 
@@ -121,6 +125,10 @@ Closed:
   routed top's own extraction, then fill, a new route and a new
   extraction; the stage fails on a router marker or a slew or load
   violator (runs/top_route_5.rst).
+- Slice ECO stage: a hold check on its final extraction, seen to fail on a
+  10 ps floor; the route stage counts router markers with the shared
+  helper; a second round when the first round's reroute leaves a slew,
+  load or hold miss (runs/slice_build_8.rst).
 - Slice power grid: straps over every row end more than half a pitch from
   a strap; static drop 0.38% (runs/slice_build_7.rst).
 - RTL freeze at 6db757c, with the goals for the limits (slice die
@@ -145,12 +153,16 @@ Closed:
   flat timing and skew; each seen to fail on a bad input.
 
 Open:
-- Slice: no stage check covers hold; the flow's repairs aim at 10 ps, and
-  the figure stands only in sign-off (+6.0 ps on slice-signoff-9).
-- Slice: the route stage still counts its router markers with its own
-  code in place of the shared helper that the ECO and top stages now use;
-  it moves at the next slice rebuild, which would need the slice signed
-  off again.
+- Top: not yet built or signed off on the slice of slice-signoff-10; its
+  sign-off, flat timing and scan shift figures are from the slice of
+  slice-signoff-9, which the current scripts do not rebuild.
+- Slice: a clean build of the scripts of slice build 7 parts from that
+  build after synthesis (global route repair setup +16.6 ps against
+  +5.1 ps); the cause was not found. Stages repeat exactly on one machine.
+- Slice: thin margins on slice build 8: hold +0.56 ps at SS on the
+  writeback input wb_in_data[177], which drives its repeater with no port
+  buffer and which the hold repair could not pad to its margin; register
+  clock slew 57.8 ps against 60 ps at TT.
 - The slice clock pins spread 6.4 ps at the top (top-route-5; 0.7 ps on
   top-route-2) with the same trunk scripts; the cause was not looked into.
   Flat skew stays within its target.
