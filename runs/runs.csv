@@ -35,3 +35,9 @@ scan-shift-slice-1,806effa,smm_slice,scan shift through four chains of 5367 flop
 scan-inputs-2,7ea6246,both,scan_in[0..7] reach only their slices' first scan input (PASS),not run,not run,not run,not run,not run,not recorded,not recorded,not recorded,top_route_5.rst
 slice-eco-4,93a7c8d,smm_slice,clean rebuild on a replaced machine; the ECO stage failed on one slew pin after its reroute (flow figures),20.5 (SS),0,1.1 (SS),0,0,12198,not recorded,not recorded,slice_build_8.rst
 slice-signoff-10,1890905,smm_slice,clean rebuild with a second ECO round and signed off (SIGNOFF PASS),24.6 (SS),0,0.56 (SS),0,0,12198,4395,not recorded,slice_signoff_10.txt
+top-route-6,1890905,smm_top,built from an empty build folder with the slice of slice-signoff-10 at 10 threads (flow figures),24.8 (SS),0,8.5 (FF),0,0,138481,not recorded,169506 with fill and taps,top_route_6.rst
+top-signoff-7,1890905,smm_top,whole sign-off of top-route-6 with no pending row (SIGNOFF PASS),24.5 (SS),0,9.7 (FF),0,0 (DRC pass),138481,3602,not recorded,top_signoff_7.txt
+flat-timing-5,1890905,both,flat timing of top-route-6 and the slice of slice-signoff-10 (PASS; every slice boundary passes),26.0 (func SS),0,7.6 (func FF),0,0,not recorded,not recorded,not recorded,top_route_6.rst
+scan-shift-top-5,1890905,both,scan shift through nine chains of 47039 flops (PASS),not run,not run,not run,not run,not run,not recorded,not recorded,not recorded,top_route_6.rst
+scan-shift-slice-2,1890905,smm_slice,scan shift through four chains of 5367 flops on the slice of slice-signoff-10 (PASS),not run,not run,not run,not run,not run,12198,4395,not recorded,top_route_6.rst
+scan-inputs-3,1890905,both,scan_in[0..7] reach only their slices' first scan input (PASS),not run,not run,not run,not run,not run,not recorded,not recorded,not recorded,top_route_6.rst

@@ -17,32 +17,34 @@ AXI4-Lite register block, counters and the ends of the writeback bus.
 
 ## Status
 
-The slice is **signed off** on a clean rebuild of the current scripts. The
-top was signed off on the previous slice build (slice build 7), which a
-clean build of the current scripts no longer repeats (runs/slice_build_8.rst),
-so the top's sign-off on the new slice is still to come.
+Both levels are **signed off** on builds from an empty build folder of the
+scripts of commit 1890905: the installed `signoff` command gives SIGNOFF
+PASS on each, with no pending row, in both modes at SS, TT and FF on
+extracted parasitics.
 
-- `smm_slice`: **SIGNOFF PASS** (slice-signoff-10, slice build 8 from an
-  empty build folder on the scripts of commit 1890905; record in
-  runs/slice_build_8.rst, excerpt in runs/slice_signoff_10.txt). 28 groups
-  pass; setup +24.6 ps, hold +0.56 ps (a writeback input; +7.6 ps inside
-  the slice), static drop 0.38% on VDD and 0.39% on VSS, port skew 31.3 ps
-  at SS, register clock slew 57.8 ps at TT. The ECO stage now checks hold
-  and runs a second round when the first round's reroute leaves a slew,
-  load or hold miss, as the clean build's did.
-- `smm_top`: **SIGNOFF PASS on the previous slice** (top-signoff-6, the
-  build top-route-5 on the scripts of commit 7ea6246 with the slice of
-  slice-signoff-9, slice build 7; record in
-  runs/top_route_5.rst, excerpt in runs/top_signoff_6.txt). 29 groups
-  pass; setup +35.0 ps, hold +9.5 ps, no slew pin over the limit (worst
-  0.2786 ns), static drop 0.905% on VDD and 0.784% on VSS, DRC and LVS
-  clean, levels pass on the slice's own report. The new ECO stage on the
-  routed top's extraction pads hold, splits slow wires and routes the top
-  again; it took away the slew pin and the flat hold miss of top-route-4.
-- Flat timing of both levels on the same previous slice (flat-timing-4)
-  passes in both modes at SS and FF: setup +40.1 ps, hold +7.2 ps; every boundary of all eight slice
-  instances passes, the worst +12.8 ps. Skew through the hierarchy 76.4 ps
-  against 100 ps. Scan shift through every chain of both levels passes.
+- `smm_slice`: **SIGNOFF PASS** (slice-signoff-10, slice build 8; record
+  in runs/slice_build_8.rst, excerpt in runs/slice_signoff_10.txt). 28
+  groups pass; setup +24.6 ps, hold +0.56 ps (a writeback input; +7.6 ps
+  inside the slice), static drop 0.38% on VDD and 0.39% on VSS, port skew
+  31.3 ps at SS, register clock slew 57.8 ps at TT. The ECO stage checks
+  hold and runs a second round when the first round's reroute leaves a
+  slew, load or hold miss, as this build's did.
+- `smm_top`: **SIGNOFF PASS** (top-signoff-7, the build top-route-6 with
+  the slice of slice-signoff-10; record in runs/top_route_6.rst, excerpt
+  in runs/top_signoff_7.txt). 29 groups pass; setup +24.5 ps, hold
+  +9.7 ps, no slew pin over the limit (worst 0.2904 ns), static drop
+  0.905% on VDD and 0.784% on VSS, DRC and LVS clean, levels pass on the
+  slice's own report.
+- Flat timing of both levels (flat-timing-5) passes in both modes at SS
+  and FF: setup +26.0 ps, hold +7.6 ps; every boundary of all eight slice
+  instances passes, the worst +9.3 ps (writeback outputs of `u_slice7`,
+  FF). Skew through the hierarchy 77.6 ps against 100 ps. Scan shift
+  through every chain of both levels passes.
+
+The previous sign-off of both levels (slice-signoff-9, top-signoff-6,
+flat-timing-4) was on slice build 7, which a clean build of the same
+scripts does not repeat (runs/slice_build_8.rst); its figures stand only
+for that build.
 
 The spine now has one mid station for all eight slices (design review
 rows 14 and 15), which took the top's global route from an overflow of
@@ -63,21 +65,20 @@ that remains is in the layout flow or the slice's constraints.
 | Slice static IR drop | 1.0% | 0.38% VDD, 0.39% VSS | slice-signoff-10, 1890905 |
 | Slice port skew, clock slew at TT | 47 ps; 60 ps | 22.1 ps (31.3 ps at SS); 57.8 ps | slice-signoff-10, 1890905 |
 | Slice DRC, LVS | clean | clean | slice-signoff-10, 1890905 |
-| Top setup at SS, routed, func | slack not negative | +35.0 ps (sign-off), +40.1 ps flat | top-signoff-6, flat-timing-4, 7ea6246 |
-| Top hold, routed | slack not negative | +9.5 ps (sign-off), +7.2 ps flat at FF | top-signoff-6, flat-timing-4, 7ea6246 |
-| Top static IR drop | 2.0% | 0.905% VDD, 0.784% VSS | top-signoff-6, 7ea6246 |
-| Top slew | 0.32 ns | no pin over; worst 0.2786 ns at SS | top-signoff-6, 7ea6246 |
-| Top global route overflow, router markers | none | 0; 0 after route and after the ECO | top-route-5, 7ea6246 |
-| Flat timing, both modes, SS and FF | slack not negative | setup +40.1 ps, hold +7.2 ps; every slice boundary passes, worst +12.8 ps | flat-timing-4, 7ea6246 |
-| Skew through the hierarchy | 100 ps | 76.4 ps at SS within clk; 36.8 ps aclk to its clk partners | flat-timing-4, 7ea6246 |
-| Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass | scan-shift-slice-1, scan-shift-top-4, 7ea6246 |
-| Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 53.6% placed, 61.3% final | slice-signoff-9, 806effa |
-| Top die | about 188 x 710 um | 192.9 x 723.3 um (139,540 um2) | top-signoff-6, 7ea6246 |
+| Top setup at SS, routed, func | slack not negative | +24.5 ps (sign-off), +26.0 ps flat | top-signoff-7, flat-timing-5, 1890905 |
+| Top hold, routed | slack not negative | +9.7 ps (sign-off), +7.6 ps flat at FF | top-signoff-7, flat-timing-5, 1890905 |
+| Top static IR drop | 2.0% | 0.905% VDD, 0.784% VSS | top-signoff-7, 1890905 |
+| Top slew | 0.32 ns | no pin over; worst 0.2904 ns at SS | top-signoff-7, 1890905 |
+| Top global route overflow, router markers | none | 0; 0 after route and after the ECO | top-route-6, 1890905 |
+| Flat timing, both modes, SS and FF | slack not negative | setup +26.0 ps, hold +7.6 ps; every slice boundary passes, worst +9.3 ps | flat-timing-5, 1890905 |
+| Skew through the hierarchy | 100 ps | 77.6 ps at SS within clk; 31.6 ps aclk to its clk partners | flat-timing-5, 1890905 |
+| Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass | scan-shift-slice-2, scan-shift-top-5, 1890905 |
+| Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 53.6% placed, 61.4% final | slice-signoff-10, 1890905 |
+| Top die | about 188 x 710 um | 192.9 x 723.3 um (139,541 um2) | top-signoff-7, 1890905 |
 
-The top rows (top-route-5, top-signoff-6, flat-timing-4, scan-shift-top-4
-and scan-inputs-2) come from one build of the top on the scripts of commit
-7ea6246, with the slice of slice-signoff-9, slice build 7
-(runs/top_route_5.rst), not with the slice of slice-signoff-10. The
+The top rows (top-route-6, top-signoff-7, flat-timing-5, scan-shift-top-5
+and scan-inputs-3) come from one build of the top on the scripts of commit
+1890905, with the slice of slice-signoff-10 (runs/top_route_6.rst). The
 SLVT share is 8.6% of the slice's cells, 6.7% of the top's own and 8.4% of
 the whole (tests/design_figures.py on the same databases).
 
@@ -153,21 +154,20 @@ Closed:
   flat timing and skew; each seen to fail on a bad input.
 
 Open:
-- Top: not yet built or signed off on the slice of slice-signoff-10; its
-  sign-off, flat timing and scan shift figures are from the slice of
-  slice-signoff-9, which the current scripts do not rebuild.
 - Slice: a clean build of the scripts of slice build 7 parts from that
   build after synthesis (global route repair setup +16.6 ps against
   +5.1 ps); the cause was not found. Stages repeat exactly on one machine.
 - Slice: thin margins on slice build 8: hold +0.56 ps at SS on the
   writeback input wb_in_data[177], which drives its repeater with no port
-  buffer and which the hold repair could not pad to its margin; register
-  clock slew 57.8 ps against 60 ps at TT.
-- The slice clock pins spread 6.4 ps at the top (top-route-5; 0.7 ps on
-  top-route-2) with the same trunk scripts; the cause was not looked into.
-  Flat skew stays within its target.
-- The top's ECO stage routes the whole top again (about 30 minutes at 10
-  threads), since the router routes every net of a database read from disk.
+  buffer and which the hold repair could not pad to its margin (flat, the
+  writeback inputs read +44.6 ps or more); register clock slew 57.8 ps
+  against 60 ps at TT.
+- The slice clock pins spread 7.9 ps at SS at the top (top-route-6;
+  6.4 ps on top-route-5, 0.7 ps on top-route-2) with the same trunk
+  scripts; the cause was not looked into. Flat skew stays within its
+  target.
+- The top's ECO stage routes the whole top again (35 minutes at 10
+  threads on top-route-6), since the router routes every net of a database read from disk.
 - Every timing and power figure through the SRAM rests on its typical-only
   Liberty view.
 
