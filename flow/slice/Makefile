@@ -119,16 +119,19 @@ route: cts
 		--inputs route.tcl $(SDC_INPUTS) $(FLOW)/common/open.tcl $(FLOW)/common/corners.tcl $(FLOW)/common/eco.tcl -- \
 		$(OPENROAD) route.tcl
 
-# The stage ends with the closure margins on its own extraction, in each
-# mode, one corner a session as sign-off times it, and fails when one is
-# missed.
+# The ECO takes one round, or two in sessions of their own when the first
+# leaves less than the closure margins (eco.tcl). The stage ends with the
+# closure margins on its own extraction, in each mode, one corner a session
+# as sign-off times it, and fails when one is missed.
 MARGINS = MARGIN_CORNERS=$(FLOW)/common/corners.tcl MARGIN_DB=$(BUILD)/eco.odb MARGIN_SPEF=$(BUILD)/eco_after.spef \
 	MARGIN_REPORT=$(BUILD)/eco_margins.txt
 eco: route
 	$(STAGE) eco --after route --outputs eco.odb eco_timing.txt eco_margins.txt \
 		--inputs eco.tcl hold_check.tcl $(SDC_INPUTS) $(dir $(SDC))smm_slice_shift.sdc $(FLOW)/common/open.tcl \
 		$(FLOW)/common/corners.tcl $(FLOW)/common/eco.tcl $(FLOW)/common/hold.tcl $(FLOW)/common/margins.tcl -- \
-		sh -c "rm -f $(BUILD)/eco_margins.txt && $(OPENROAD) eco.tcl && \
+		sh -c "rm -f $(BUILD)/eco_margins.txt $(BUILD)/eco_next.txt && $(OPENROAD) eco.tcl && \
+		{ ! grep -qx 'round 2' $(BUILD)/eco_next.txt || ECO_ROUND=2 $(OPENROAD) eco.tcl; } && \
+		grep -qx done $(BUILD)/eco_next.txt && \
 		$(MARGINS) MARGIN_MODE=func MARGIN_CORNER=slow MARGIN_SDC=$(SDC) $(OPENROAD) ../common/margins.tcl && \
 		$(MARGINS) MARGIN_MODE=func MARGIN_CORNER=fast MARGIN_SDC=$(SDC) $(OPENROAD) ../common/margins.tcl && \
 		$(MARGINS) MARGIN_MODE=shift MARGIN_CORNER=slow MARGIN_SDC=$(dir $(SDC))smm_slice_shift.sdc $(OPENROAD) ../common/margins.tcl && \

@@ -4,7 +4,15 @@ source ../common/eco.tcl
 source hold_check.tcl
 source ../common/hold.tcl
 set build $::env(SLICE_BUILD)
-read_repair_corners $build route
+
+# One round a session. The first edits the routed slice; a second, when the
+# first leaves less than the closure margins, edits the first one's result.
+# In one session, the second round's repair_design built its buffer trees
+# from the first round's global routes, stale on the nets that the hold pads
+# had just split, and stopped (RSZ-0074) on the first resumed closure-3 build;
+# a new session starts each round with no global routes, as the first.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+read_repair_corners $build [expr {$round == 1 ? "route" : "eco"}]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 apply_dont_use
@@ -14,8 +22,16 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Extracted parasitics read higher slews than global routing estimated, most
 # on the writeback inputs, where a BUFx2 input buffer at the south edge drives
 # 120 um or more to the station. The routed slice is repaired on its own
-# extraction, one set of rules for both corners.
-extract $build eco_before
+# extraction, one set of rules for both corners. A second round reads the
+# extraction that ended the first, of the same database.
+if {$round == 1} {
+  extract $build eco_before
+} else {
+  file copy -force $build/eco_after.txt $build/eco_after_round1.txt
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco_after.spef
+  }
+}
 
 # The port budgets refer to the register nearest the mean clock arrival,
 # which the constraints pick from the parasitics loaded when they are read.
@@ -24,8 +40,10 @@ extract $build eco_before
 # stage passed a writeback input that sign-off found 5.1 ps short of hold.
 read_constraints $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
-report_corners "routed, extracted"
-report_check_types -max_slew -max_capacitance -violators > $build/eco_before.txt
+report_corners "round $round: routed, extracted"
+if {$round == 1} {
+  report_check_types -max_slew -max_capacitance -violators > $build/eco_before.txt
+}
 
 proc worst_clock_slew {} {
   set worst {0.0 none}
@@ -43,22 +61,28 @@ proc worst_clock_slew {} {
 # wire, and the leaf under g_x3_quad[3] went from 63 to 67 ps at the slow
 # corner on a route of the same shape. Leaf buffers with a register sink over
 # 50 ps at the slow corner (about 45 ps at typical) get one drive size up in
-# place before any repair, so hold and setup are repaired on the new clock.
-set larger {BUFx8 BUFx10 BUFx10 BUFx12 BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
-set leaves {}
-foreach pin [register_clock_pins] {
-  if {[get_property $pin slew_max] > 50} {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
+# place before any repair, so hold and setup are repaired on the new clock;
+# the first round does this, the second starts from its clock.
+proc upsize_leaves {} {
+  set larger {BUFx8 BUFx10 BUFx10 BUFx12 BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
+  set leaves {}
+  foreach pin [register_clock_pins] {
+    if {[get_property $pin slew_max] > 50} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  foreach name [dict keys $leaves] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(BUFx[0-9]+f?)(_.*)$} $master - size variant] || ![dict exists $larger $size]} {
+      error "clock buffer $name ($master) has no larger size"
+    }
+    replace_cell [get_cells $name] [dict get $larger $size]$variant
+    puts "clock buffer $name from $master to [dict get $larger $size]$variant"
   }
 }
-foreach name [dict keys $leaves] {
-  set master [get_property [get_cells $name] ref_name]
-  if {![regexp {^(BUFx[0-9]+f?)(_.*)$} $master - size variant] || ![dict exists $larger $size]} {
-    error "clock buffer $name ($master) has no larger size"
-  }
-  replace_cell [get_cells $name] [dict get $larger $size]$variant
-  puts "clock buffer $name from $master to [dict get $larger $size]$variant"
+if {$round == 1} {
+  upsize_leaves
 }
 puts [format "register clock slew before the ECO: %.1f ps (%s)" {*}[worst_clock_slew]]
 
@@ -113,8 +137,12 @@ proc eco_round {block build round} {
     error "detailed routing left $markers markers, listed in $build/eco_drc.rpt"
   }
 
-  # The stage is saved ahead of extraction, which rewrites the wires without
-  # the router's patch shapes (46,940 in the DEF before, 2,028 after).
+  # A hold pad and its output net share a name, which the SPEF cannot tell
+  # apart: reading it back lost those nets' parasitics (STA-1652 on every
+  # pad net on the resumed closure-3 build). The stage is saved ahead of
+  # extraction, which rewrites the wires without the router's patch shapes
+  # (46,940 in the DEF before, 2,028 after).
+  separate_net_names $block
   save_stage $build eco
 
   extract $build eco_after
@@ -130,17 +158,24 @@ proc eco_round {block build round} {
 # The reroute drops every wire, so a wire can come back slower than the one
 # that the edits were judged on: a clean rebuild's first round took a 135 um
 # writeback input from 198 to 358 ps against 320, and the hold of
-# wb_in_data[177] to +1.1 ps. A second round, on the new extraction, is run
-# when the first leaves a slew or capacitance violator or a hold miss.
-# The round is also run again when the first leaves less hold or setup than
-# the closure margins that the stage is held to at its end (hold +5 ps at
-# both corners, setup +10 ps at the slow corner).
-set violators [eco_round $block $build 1]
+# wb_in_data[177] to +1.1 ps. A second round, on the new extraction and in a
+# session of its own, is run when the first leaves a slew or capacitance
+# violator, or less hold or setup than the closure margins that the stage is
+# held to at its end (hold +5 ps at both corners, setup +10 ps at the slow
+# corner). The first round then ends here, naming the second in
+# eco_next.txt; the Makefile runs it.
+set violators [eco_round $block $build $round]
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-if {$violators > 0 || [worst_hold] < 5.0 || $setup < 10.0} {
-  file copy -force $build/eco_after.txt $build/eco_after_round1.txt
-  set violators [eco_round $block $build 2]
+set next [open $build/eco_next.txt w]
+if {$round == 1 && ($violators > 0 || [worst_hold] < 5.0 || $setup < 10.0)} {
+  puts $next "round 2"
+  close $next
+  puts [format "round 1 leaves %d violators, hold %.1f ps, setup %.1f ps: a second round follows" \
+    $violators [worst_hold] $setup]
+  exit 0
 }
+puts $next "done"
+close $next
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
   -fields {fanout capacitance slew} > $build/eco_timing.txt

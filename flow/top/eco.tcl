@@ -59,13 +59,15 @@ puts "router markers: $markers"
 if {![design_is_routed]} {
   error "the design has unrouted nets"
 }
+# the hold pads' nets named apart from the pads before the database is
+# saved, so that the SPEF written from it reads back onto it
+separate_net_names $block
 save_stage $build 6_eco
 if {$markers > 0} {
   error "detailed routing left $markers markers, listed in $build/reports/eco_drc.rpt"
 }
 
 # the result on a new extraction
-separate_net_names $block
 extract $build eco_after
 report_corners "after the ECO, extracted"
 report_check_types -max_slew -max_capacitance -violators -scenes {slow fast} > $build/reports/eco_after.txt
