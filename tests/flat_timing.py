@@ -570,6 +570,22 @@ def self_test(args, kit):
     broken_netlist = folder / "slice_one_pin_open.v"
     broken_netlist.write_text(text[:broken.start(3)] + text[broken.end(3):])
 
+    # every resistance and capacitance of the slice four times over, for one
+    # instance: a run that completes, with slack under the closure margins
+    scaled_lines = []
+    section = None
+    for line in slice_spef.read_text().splitlines():
+        words = line.split()
+        if words and words[0] in ("*CAP", "*RES"):
+            section = words[0]
+        elif words and words[0].startswith("*"):
+            section = None
+        elif section and len(words) >= 3 and words[0].isdigit():
+            line = " ".join(words[:-1] + [f"{4 * float(words[-1]):.6g}"])
+        scaled_lines.append(line)
+    slow_spef = folder / "slice_parasitics_times_4.spef"
+    slow_spef.write_text("\n".join(scaled_lines) + "\n")
+
     good = {"--slice-netlist": shown(slice_netlist), "--slice-spef": shown(slice_spef),
             "--top-netlist": shown(inputs["top"][0]), "--top-spef": shown(inputs["top"][1])}
     cases = [
@@ -582,6 +598,8 @@ def self_test(args, kit):
         (f"slice netlist with pin A of {broken.group(2)} open", "open_pin",
          {"--slice-netlist": shown(broken_netlist)}, "not connected to net"),
         ("time-out of 20 s", "timeout", {"--timeout": "20"}, "ran past 20 s"),
+        ("u_slice5 SPEF with every R and C four times over", "slow_spef",
+         {"--instance-spef": f"u_slice5={shown(slow_spef)}"}, "slack under the closure margin"),
     ]
 
     def attempt(case):

@@ -6,11 +6,8 @@ source ../common/hold.tcl
 set build $::env(SLICE_BUILD)
 
 # One round a session. The first edits the routed slice; a second, when the
-# first leaves less than the closure margins, edits the first one's result.
-# In one session, the second round's repair_design built its buffer trees
-# from the first round's global routes, stale on the nets that the hold pads
-# had just split, and stopped (RSZ-0074) on the first resumed closure-3 build;
-# a new session starts each round with no global routes, as the first.
+# first leaves less than the closure margins, edits the first one's result,
+# read from its database and SPEF, so that it can be run again alone.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 read_repair_corners $build [expr {$round == 1 ? "route" : "eco"}]
 set block [ord::get_db_block]
@@ -103,12 +100,17 @@ proc eco_round {block build round} {
   pad_hold 8 15 ""
   apply_dont_use
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
-  repair_design -slew_margin 15 -cap_margin 15
 
   # The halves of a split wire carry no parasitics until the slice is
   # extracted again, so they read fast. Splitting ahead of the hold repair
   # made it add two hold cells on out_data[61] and cost 28 ps of setup. The
   # split loads had 36 ps of hold or more on the last extraction.
+  # The wires split here are those whose slew is over 85% of the limit and
+  # the far loads of new hold cells, so no repair_design follows the hold
+  # repair, as at the top: on the resumed closure-3 build one did in the
+  # second round, and it stopped (RSZ-0074) building a buffer tree from the
+  # incremental global route of a net that the hold repair had just changed
+  # (_13850_, an AO21 driving two gates), in a session of its own too.
   puts "wires split: [split_wires $block $extracted]"
   report_corners "round $round: edits, before the reroute"
   detailed_placement
