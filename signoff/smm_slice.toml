@@ -55,3 +55,12 @@ reason = "scan flops are swapped in and the four chains stitched by placement af
 what = "unread_input"
 names = ["export_data[7]", "export_data[8]", "export_data[9]", "export_data[10]", "export_data[11]"]
 reason = "bits 11:7 of the export payload are reserved by the export format and not read by the slice"
+
+# the committed abstract and timing views (views/smm_slice/README.md) equal the built ones
+[[rebuilt]]
+committed = "views/smm_slice/*.lef"
+built = "build/slice/views/*.lef"
+
+[[rebuilt]]
+committed = "views/smm_slice/*.lib"
+built = "build/slice/views/*.lib"
