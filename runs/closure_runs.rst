@@ -107,6 +107,68 @@ scripts of commit bd862e2 (``make signoff`` in the same clone, which runs
 again only the stages whose inputs changed). That run is not a closure run
 from an empty build folder.
 
+closure-3 taken on, commit bd862e2
+----------------------------------
+
+The ECO stage's first round added 18 hold pads and ended with setup
++29.0 ps at SS and hold +8.4 ps at SS and +3.6 ps at FF on its own
+extraction, short of the +5 ps margin, so a second round ran in the same
+session. Its repair_design after the hold repair stopped::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_29368_/Y'
+    and net '_13850_' at grid (13395, 56715): found route to 1 pins, expected 2
+
+Reading the round's SPEF back also gave 234 warnings (STA-1652) on the
+nets of the hold pads, which shared their names with the pads, so those
+nets had lost their parasitics.
+
+Commit ae07da9 ran the second round in a session of its own, read from the
+first round's database and SPEF, and named the pads' nets apart before the
+database is saved (slice and top). The second round, run alone on this
+build, stopped with the same error on the same net, so the shared session
+was not the cause. The slice's ECO round has no repair_design after the
+hold repair since commit 60dad81: slow wires and far loads of hold cells
+are split by ``split_wires``, as at the top. On this build the second
+round then added 6 pads, split no wire, and ended with setup +28.7 ps at
+SS and hold +9.8 ps at SS and +7.4 ps at FF; the margins script found::
+
+    pass func setup at slow: 29.2 ps, at least 10.0 ps
+    pass func hold at slow: 9.3 ps, at least 5.0 ps
+    pass func hold at fast: 8.3 ps, at least 5.0 ps
+    pass shift setup at slow: 9092.5 ps, at least 10.0 ps
+    pass shift hold at slow: 29.2 ps, at least 5.0 ps
+    pass shift hold at fast: 8.6 ps, at least 5.0 ps
+    pass func register clock slew at typical (u_retire.retire_data[8]$_DFF_P_/CLK): 27.6 ps, at most 57.0 ps
+
+Sign-off of that slice failed only the record group::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail wire_length_um: 3.3001e+05, recorded as 3.1734e+05 (within 6.35e+03)
+
+The ECO's second round and the hold pads moved the wire length by +4.0%
+from build 8's. ``signoff run signoff/smm_slice.toml --record`` on the same
+build gave SIGNOFF PASS and renewed the slice rows of runs/signoff.csv
+(cell area 4355.7 um2, wire length 330,010 um, power 100.98 mW, setup
++29.2 ps, hold +8.3 ps), committed in dbd682c.
+
+closure-4, commit ae07da9
+-------------------------
+
+Started from an empty build folder; stopped by hand in the slice ECO
+stage's first round once the second round had failed as above on the
+closure-3 build, which it would have met too.
+
+closure-5, commit 60dad81
+-------------------------
+
+Started from an empty build folder. The slice flow passed in 78 minutes,
+beside the closure-3 build's ECO and sign-off; every stage's outputs
+(synthesis to GDS, views included) equal those of the closure-3 build
+taken on with the same scripts. The run was stopped by hand as the top
+flow began: its slice sign-off could only fail the record group, which
+the record renewal above now covers. Its slice LEF and Liberty views are
+the ones committed in views/smm_slice/.
+
 Repeatability
 -------------
 
@@ -124,6 +186,8 @@ Commit     Outputs of the two builds
            S against FS, ``u_retire.skid_data[9]`` N against FN), and the clock
            tree stage, which legalizes and mirrors again, writes equal
            databases from there on, views and GDS included
+60dad81    closure-5 against the closure-3 build taken on with the same scripts:
+           equal at every stage from synthesis to GDS, views byte for byte
 =========  ======================================================================
 
 Synthesis, floorplan, macro placement and the power grid also equal those
@@ -137,3 +201,20 @@ the place stage was not traced further; the mirroring step
 
 Not run: no closure run has reached the top's sign-off, flat timing,
 scan shift of the top, the scan-input proof or the design figures.
+
+Flat timing's margin verdict on a bad input
+-------------------------------------------
+
+``python3 tests/flat_timing.py --self-test --jobs 2`` on the databases of
+slice build 8 and top-route-6 (commit 60dad81) ran its six bad-input
+cases, each func at SS alone; the new one gives u_slice5 a SPEF with every
+resistance and capacitance four times over::
+
+    flat_timing: FAIL slack under the closure margin: setup -1889.5 ps in func at slow,
+    under +10 ps; hold -327.1 ps in func at slow, under +5 ps (only func slow)
+    exit status 1 after 166 s, failed as expected
+    flat_timing self-test: PASS, all 6 bad inputs stopped the run
+
+The case drives both slacks far below zero, so it shows that the margin
+verdict fails the run, not that the floors sit at +10 and +5 ps rather
+than at zero.

@@ -45,3 +45,7 @@ closure-1,6677eee,smm_slice,make signoff from a clean checkout: stopped at the s
 closure-2,19dc60c,smm_slice,make signoff from a clean checkout: slice flow passed; slice sign-off FAIL (hold -5.1 ps at FF; wire length +3.9%),35.0 (SS),0,-5.1 (FF),0,0,12198,4351,not recorded,closure_runs.rst
 closure-2,19dc60c,smm_top,make signoff from a clean checkout: top ECO stage failed its margins (hold +3.6 ps at FF read before the fix; +9.5 ps after),26.5 (SS),0,9.5 (FF),0,0,not recorded,not recorded,not recorded,closure_runs.rst
 closure-3,c939bb5,smm_slice,make signoff from a clean checkout: stopped in the slice ECO stage (hold repair left wb_in_data[105] at -3.0 ps at FF),33.4 (SS; route stage),0,-3.0 (FF; route stage),0,0,12198,not recorded,not recorded,closure_runs.rst
+closure-3-resumed,bd862e2,smm_slice,make signoff on closure-3's build from its route stage (not clean): stopped in the slice ECO's second round (RSZ-0074),29.0 (SS; round 1),0,3.6 (FF; round 1),0,0,12198,not recorded,not recorded,closure_runs.rst
+slice-record-1,60dad81,smm_slice,closure-3's build taken on with 60dad81: margins pass; sign-off FAIL on record only (wire length +4.0%); --record run SIGNOFF PASS,29.2 (SS),0,8.3 (FF),0,0,12198,4356,not recorded,closure_runs.rst
+closure-4,ae07da9,smm_slice,make signoff from a clean checkout: stopped by hand in the slice ECO stage (the second round's fault found on closure-3's build),not recorded,not recorded,not recorded,0,0,12198,not recorded,not recorded,closure_runs.rst
+closure-5,60dad81,smm_slice,make signoff from a clean checkout: slice flow passed (every stage equal to slice-record-1's); stopped by hand at the top flow,29.2 (SS),0,8.3 (FF),0,0,12198,not recorded,not recorded,closure_runs.rst

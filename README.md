@@ -49,9 +49,23 @@ runs have failed so far (runs/closure_runs.rst):
   ECO stage pads such paths behind the port buffer, as the top's does;
   on closure-3's routed database that gave hold +8.1 ps at FF.
 
-The build of closure-3 was taken on from its route stage with commit
-bd862e2; that run is not a clean closure run, and its result is not
-recorded here.
+- closure-3 taken on from its route stage with commit bd862e2 (not a
+  clean run) stopped in the slice ECO stage's second round: repair_design
+  after the hold repair failed building a buffer tree from the
+  incremental global route (RSZ-0074). Since commit 60dad81 the round
+  has no repair_design there and leaves slow wires to `split_wires`; the
+  ECO's second round runs in a session of its own, and hold pads' nets
+  are named apart from the pads. On that build the slice then passed its
+  margins (setup +29.2 ps, hold +9.3 ps at SS and +8.3 ps at FF, clock
+  slew 27.6 ps at TT) and sign-off, except the record group: the wire
+  length had grown 4.0% over build 8's. A sign-off run with `--record`
+  on it renewed the slice rows of runs/signoff.csv.
+- closure-4 (commit ae07da9) was stopped by hand in the slice ECO stage,
+  once the fault above had shown that it would fail there.
+- closure-5 (commit 60dad81) passed the slice flow, every stage equal to
+  that of the taken-on closure-3 build, and was stopped by hand as the
+  top flow began. Its slice LEF and Liberty views are committed in
+  views/smm_slice/, held by sign-off's rebuilt group.
 
 Two clean builds of the slice made side by side on the same commit write
 equal databases from synthesis to GDS, except two flop orientations in the
@@ -194,18 +208,17 @@ Closed:
 
 Open:
 - Closure: no `make signoff` from a clean checkout has passed at both
-  levels with the closure margins (runs/closure_runs.rst). The next
-  step is a clean run of commit bd862e2 or later (about 3.5 hours).
-- The committed slice views for the rebuilt group, `signoff --release` at
-  both levels and release 1.0 wait for a passing closure run.
-- The slice's recorded wire length (runs/signoff.csv) is that of slice
-  build 8; the slice now routes 3.9% more wire (closure-2), so the record
-  group fails until a passing run renews the figures.
+  levels with the closure margins (runs/closure_runs.rst). closure-6, of
+  commit dbd682c, is the next.
+- `signoff --release` at both levels and release 1.0 wait for a passing
+  closure run.
 - The place stage is not exactly repeatable: two flops took different
   orientations in two clean builds of commit 19dc60c; the clock tree
   stage makes the databases equal again. Not traced further.
-- Flat timing's margin floors (setup +10 ps, hold +5 ps) have not yet been
-  seen to fail on a bad input.
+- Flat timing's margin verdict fails on a bad input (a u_slice5 SPEF with
+  every R and C four times over: setup -1889.5 ps, hold -327.1 ps, in the
+  self-test), but no bad input has yet put a slack between zero and the
+  margin, so the floors themselves are not shown apart from zero.
 - CI's early sign-off of the top finds no slice Liberty in
   build/slice/views, since CI builds the slice only through placement, so
   the slice's paths are not judged there.
