@@ -34,10 +34,11 @@ Hand-off views
 ``make handoff`` builds every view from a clean checkout into
 ``build/handoff/``. It holds a folder for each level (``smm_slice/`` and
 ``smm_top/``), the flat timing report (``flat/``) and a manifest, which
-lists every file with its digest. The LEF and Liberty views of the slice
-are to be committed in ``views/smm_slice/`` from the first closure run that
-passes; until then they exist only in a build. GDS, netlists and SPEF are
-not committed.
+lists every file with its digest, the commit and the run. The slice's LEF
+abstract and its Liberty views at SS, TT and FF are also committed in
+``views/smm_slice/``, and the slice's sign-off (its rebuilt group) fails
+when a new build does not repeat them. GDS, netlists and SPEF are not
+committed; ``make handoff`` builds them again from a clean checkout.
 
 .. list-table::
    :header-rows: 1

@@ -169,6 +169,88 @@ flow began: its slice sign-off could only fail the record group, which
 the record renewal above now covers. Its slice LEF and Liberty views are
 the ones committed in views/smm_slice/.
 
+closure-6, commit dbd682c
+-------------------------
+
+``make signoff`` from an empty build folder in a fresh clone, thread
+counts as pinned in the flow Makefiles, 3 hours 5 minutes. Its summary,
+stage table and every stage's record (digests, seconds, figures) are in
+runs/closure_6/, with the layout pictures of both levels::
+
+    four-state         PASS                   5 s
+    lanes              PASS                  20 s
+    slice-flow         PASS                4525 s
+    slice-signoff      PASS                 605 s  SIGNOFF PASS smm_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    scan-shift-slice   PASS                  40 s
+    top-flow           PASS                4780 s
+    top-signoff        PASS                1805 s  SIGNOFF PASS smm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    scan-shift-top     PASS                 410 s
+    scan-inputs        PASS                   5 s
+    flat-timing        FAIL (exit 1)        345 s
+    design-figures     PASS                   5 s
+
+Both sign-offs passed with the record group comparing against
+runs/signoff.csv and, at the slice, the rebuilt group comparing the
+committed views. The lock group had nothing to compare in the clone's
+folder; run from the project's own folder on the same build,
+``signoff run signoff/smm_slice.toml --release`` gave SIGNOFF PASS with
+the lock group passing (30 passed). Every slice stage's outputs equal
+those of closure-5 and of the taken-on closure-3 build.
+
+Both ECO stages met the closure margins on their own extraction: the
+slice, after two rounds, setup +29.2 ps at SS, hold +9.3 ps at SS and
++8.3 ps at FF (shift: +29.2 and +8.6 ps), register clock slew 27.6 ps at
+TT; the top setup +12.7 ps at SS, hold +15.4 ps at SS and +8.2 ps at FF
+(shift: +35.3 and +10.4 ps), register clock slew 27.5 ps at TT.
+
+Flat timing failed on two counts::
+
+    flat_timing: FAIL slack under the closure margin: hold 5.0 ps in shift at fast, under +5 ps
+    clock_skew: FAIL over 100 ps: within clk, registers and SRAMs 102.1 ps in func at slow;
+    within clk, registers and SRAMs 102.1 ps in shift at slow
+
+- Hold in the shift mode at FF is +4.96 ps, 0.04 ps under the margin, on
+  a path inside the top from ``clk`` to ``aclk``
+  (``u_counters/error_flags[1]`` to ``u_regs/axi_rdata[1]``), and
+  +4.96 ps too at u_slice6's ``export_*`` inputs (figures.txt of the
+  run's shift at FF session). The top's own ECO stage read +10.4 ps in
+  that mode and corner on the slice views.
+- The skew within ``clk`` is 102.1 ps at SS against 100 ps (75.9 ps at
+  FF). The eight slices' registers span 94.7 ps each and the instances lie
+  within 7.4 ps of each other. Inside the slice the earliest register is
+  ``u_merge.lane_depth[503]`` (32 ps before the mean): the clock split of
+  commit 19dc60c moved it, 52 um from its branch buffer under the
+  ``u_x0_gate`` clock gate, to a buffer of its own fed from that branch,
+  so it passes two buffers fewer than the gate's other registers. The
+  latest is ``u_merge.g_x3_quad[3].x3_mask[0]`` (62 ps after the mean): its
+  clock gate and five others hang on the tree builder's ``delaybuf_1_clk``
+  (BUFx12 driving 45.8 fF at 61.4 ps of slew), and the gate's output comes
+  66.6 ps after its input against about 35 ps elsewhere. Both are in the
+  slice's clock tree stage, so the fix is there, and a new closure run
+  follows it.
+
+Both misses are listed in signoff/pending as project rows. Worst boundary
+slack of each instance, flat, in ps:
+
+========  =======  ======  =======  ======  =======  =======
+Instance  func SS  func SS func FF  func FF shift SS shift FF
+          setup    hold    setup    hold    hold     hold
+========  =======  ======  =======  ======  =======  =======
+u_slice0  38.1     41.8    256.2    8.1     41.2     7.4
+u_slice1  36.5     43.3    255.1    9.2     42.6     8.5
+u_slice2  39.3     40.7    257.9    6.2     40.1     5.5
+u_slice3  33.1     47.1    252.8    11.7    46.4     11.1
+u_slice4  37.8     42.1    256.0    8.2     41.4     7.5
+u_slice5  36.0     43.6    254.8    9.2     42.9     8.5
+u_slice6  39.2     40.2    258.0    5.6     39.6     5.0
+u_slice7  31.9     48.0    252.2    12.1    47.3     11.4
+========  =======  ======  =======  ======  =======  =======
+
+The top's ``7_final`` record shows setup -571.4 ps at SS: its last
+figures were those of a diagnostic with the scan paths timed at the
+functional period. Since this run the diagnostic's lines carry a prefix,
+so the record keeps the functional figures (+12.8 ps).
+
 Repeatability
 -------------
 
@@ -188,6 +270,7 @@ Commit     Outputs of the two builds
            databases from there on, views and GDS included
 60dad81    closure-5 against the closure-3 build taken on with the same scripts:
            equal at every stage from synthesis to GDS, views byte for byte
+dbd682c    closure-6 against closure-5: equal at every slice stage
 =========  ======================================================================
 
 Synthesis, floorplan, macro placement and the power grid also equal those
@@ -199,8 +282,10 @@ without its library and cell dates. The orientation of the two flops in
 the place stage was not traced further; the mirroring step
 (``optimize_mirroring``) is the one that sets orientation there.
 
-Not run: no closure run has reached the top's sign-off, flat timing,
-scan shift of the top, the scan-input proof or the design figures.
+closure-6 is the first closure run to reach the top's sign-off, flat
+timing, the top's scan shift, the scan-input proof and the design figures.
+No second clean build of the top has been made beside one, so whether the
+top repeats is not known.
 
 Flat timing's margin verdict on a bad input
 -------------------------------------------

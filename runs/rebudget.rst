@@ -93,3 +93,30 @@ setup at SS +61.2 ps and +42.9 ps. The instance worst of +4.1 ps on
 as a whole still misses hold by 3.1 ps at FF on one path inside the top
 (``wb_in_data[251]`` to the south writeback station), which is not a slice
 boundary.
+
+On the closure run closure-6 (commit dbd682c, flat timing of its slice and
+top databases, 345 s), worst over all ports of the instance, in ps:
+
+========  ===========  ==========  ===========  ==========  ============  ===========
+Instance  func SS set  func SS hld  func FF set  func FF hld  shift SS hld  shift FF hld
+========  ===========  ==========  ===========  ==========  ============  ===========
+u_slice0  38.1         41.8        256.2        8.1         41.2          7.4
+u_slice1  36.5         43.3        255.1        9.2         42.6          8.5
+u_slice2  39.3         40.7        257.9        6.2         40.1          5.5
+u_slice3  33.1         47.1        252.8        11.7        46.4          11.1
+u_slice4  37.8         42.1        256.0        8.2         41.4          7.5
+u_slice5  36.0         43.6        254.8        9.2         42.9          8.5
+u_slice6  39.2         40.2        258.0        5.6         39.6          5.0
+u_slice7  31.9         48.0        252.2        12.1        47.3          11.4
+========  ===========  ==========  ===========  ==========  ============  ===========
+
+The shift mode's setup slack is above 7.6 ns on every instance. All eight
+instances, the mirrored column (u_slice4 to u_slice7) included, are timed
+with the one slice constraint set, ``constraints/smm_slice_func.sdc`` and
+``constraints/smm_slice_shift.sdc`` with ``smm_slice_common.tcl``; no
+instance has a constraint of its own. Every boundary meets setup and hold
+in both modes at SS and FF, but one misses the +5 ps closure margin for
+hold: u_slice6's ``export_*`` inputs in the shift mode at FF, at +4.96 ps
+(+5.6 ps in the func mode). The same run misses the margin on a path
+inside the top (+4.96 ps, shift, FF) and the skew target, so closure-6 is
+not the closure run (runs/closure_runs.rst).

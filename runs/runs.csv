@@ -49,3 +49,5 @@ closure-3-resumed,bd862e2,smm_slice,make signoff on closure-3's build from its r
 slice-record-1,60dad81,smm_slice,closure-3's build taken on with 60dad81: margins pass; sign-off FAIL on record only (wire length +4.0%); --record run SIGNOFF PASS,29.2 (SS),0,8.3 (FF),0,0,12198,4356,not recorded,closure_runs.rst
 closure-4,ae07da9,smm_slice,make signoff from a clean checkout: stopped by hand in the slice ECO stage (the second round's fault found on closure-3's build),not recorded,not recorded,not recorded,0,0,12198,not recorded,not recorded,closure_runs.rst
 closure-5,60dad81,smm_slice,make signoff from a clean checkout: slice flow passed (every stage equal to slice-record-1's); stopped by hand at the top flow,29.2 (SS),0,8.3 (FF),0,0,12198,not recorded,not recorded,closure_runs.rst
+closure-6,dbd682c,smm_slice,make signoff from a clean checkout: slice flow and sign-off PASS (record and rebuilt groups pass),29.2 (SS),0,8.3 (FF),0,0,12198,4356,29575,closure_runs.rst
+closure-6,dbd682c,smm_top,make signoff from a clean checkout: top flow and sign-off PASS; flat timing FAIL (skew 102.1 ps at SS; shift hold +4.96 ps at FF),12.7 (SS),0,8.2 (FF),0,0,138482,3628,30838,closure_runs.rst

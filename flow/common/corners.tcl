@@ -35,11 +35,13 @@ proc read_one_corner {build name corner} {
   read_db $build/$name.odb
 }
 
-proc report_corners {title} {
+# A prefix keeps a diagnostic's lines apart from the stage's figures, which
+# the stage record takes from the last unprefixed lines (flow/common/stage.py).
+proc report_corners {title {prefix ""}} {
   puts "== $title"
   foreach name [sta::scenes] {
     set scene [sta::find_scene $name]
-    puts [format "%s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $name \
+    puts [format "%s%s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $prefix $name \
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \

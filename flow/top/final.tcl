@@ -33,7 +33,8 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clo
   -fields {fanout capacitance slew} >> $build/reports/final_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 unset_case_analysis [get_ports scan_en]
-report_corners "with the scan paths, extracted"
+# a diagnostic, at the func period: the stage's record keeps the func figures
+report_corners "with the scan paths, extracted" "scan paths at the func period, "
 
 # The platform gives M8 and M9 no resistance, which stops the drop
 # analysis, so they take the extraction rules' figures.

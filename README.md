@@ -17,64 +17,34 @@ AXI4-Lite register block, counters and the ends of the writeback bus.
 
 ## Status
 
-Both levels were **signed off** on builds from an empty build folder of the
-scripts of commit 1890905: the installed `signoff` command gave SIGNOFF
-PASS on each, with no pending row, in both modes at SS, TT and FF on
-extracted parasitics (slice-signoff-10 on slice build 8, top-signoff-7 on
-top-route-6, flat-timing-5; records in runs/slice_build_8.rst and
-runs/top_route_6.rst). The figures in the table below come from those
-runs and stand only for those builds.
+**closure-6**, one `make signoff` of commit dbd682c from a clean checkout
+with an empty build folder (3 h 5 min; runs/closure_runs.rst, with its
+summary, stage table and stage records in runs/closure_6/), gave **SIGNOFF
+PASS at both levels** with no tool row pending: the slice with its record
+and rebuilt groups passing, the top with its record group passing. Every
+own script passed except flat timing, which misses on two counts, now
+project rows in signoff/pending:
 
-**Closure is open.** Closure needs one `make signoff` from a clean checkout
-that passes at both levels with the closure margins of the specification
-(setup +10 ps at SS, hold +5 ps at SS and FF, register clock slew at most
-57 ps at TT, held by each level's ECO stage and by flat timing). Two such
-runs have failed so far (runs/closure_runs.rst):
+- skew within `clk` through the hierarchy is 102.1 ps at SS against
+  100 ps. Each slice's registers span 94.7 ps: one flop that the slice's
+  clock split moved onto a buffer of its own comes two buffers early, and
+  six clock gates behind an overloaded delay buffer of the tree builder
+  come late. Both are in the slice's clock tree stage.
+- flat hold in the shift mode at FF is +4.96 ps, 0.04 ps under the +5 ps
+  closure margin, on a `clk` to `aclk` path inside the top and at
+  u_slice6's `export_*` inputs.
 
-- closure-1 (commit 6677eee) stopped at the slice ECO stage on the clock
-  slew margin: one flop 52 um from a branch buffer read 58.7 ps at TT.
-  The clock tree now splits such far flops off every clock net.
-- closure-2 (commit 19dc60c) passed the slice flow and its own margins,
-  but sign-off found hold short on two writeback inputs (-5.1 ps at FF,
-  -0.9 ps at SS) and the wire length 3.9% over the recorded figure. The
-  ECO stage and the margins script had read the constraints before the
-  extraction, so the port budgets referred to another register than
-  sign-off's. Since commit c939bb5 both read as sign-off does; on
-  closure-2's databases the margins script then finds the slice's hold
-  miss and passes the top's ECO database.
-
-- closure-3 (commit c939bb5) stopped in the slice ECO stage: its hold
-  repair could not pad a writeback input whose port buffer drives a
-  repeater on a long wire (-3.0 ps at FF). Since commit bd862e2 the slice
-  ECO stage pads such paths behind the port buffer, as the top's does;
-  on closure-3's routed database that gave hold +8.1 ps at FF.
-
-- closure-3 taken on from its route stage with commit bd862e2 (not a
-  clean run) stopped in the slice ECO stage's second round: repair_design
-  after the hold repair failed building a buffer tree from the
-  incremental global route (RSZ-0074). Since commit 60dad81 the round
-  has no repair_design there and leaves slow wires to `split_wires`; the
-  ECO's second round runs in a session of its own, and hold pads' nets
-  are named apart from the pads. On that build the slice then passed its
-  margins (setup +29.2 ps, hold +9.3 ps at SS and +8.3 ps at FF, clock
-  slew 27.6 ps at TT) and sign-off, except the record group: the wire
-  length had grown 4.0% over build 8's. A sign-off run with `--record`
-  on it renewed the slice rows of runs/signoff.csv.
-- closure-4 (commit ae07da9) was stopped by hand in the slice ECO stage,
-  once the fault above had shown that it would fail there.
-- closure-5 (commit 60dad81) passed the slice flow, every stage equal to
-  that of the taken-on closure-3 build, and was stopped by hand as the
-  top flow began. Its slice LEF and Liberty views are committed in
-  views/smm_slice/, held by sign-off's rebuilt group.
-
-Two clean builds of the slice made side by side on the same commit write
-equal databases from synthesis to GDS, except two flop orientations in the
-place stage that the clock tree stage's legalization makes equal again.
+So closure is **not** done: it needs the slice clock tree fixed and a new
+clean run. Release 1.0 waits for it. The slice stages of closure-6 equal
+those of two other builds of the same scripts, byte for byte.
 
 The spine has one mid station for all eight slices (design review rows
 14 and 15), which took the top's global route from an overflow of 37,376
 to none. The RTL is frozen at commit 6db757c (runs/rtl_freeze.rst): every miss
 that remains is in the layout flow or the slice's constraints.
+
+The table's figures come from closure-6 (commit dbd682c) unless a row
+names another run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -82,28 +52,26 @@ that remains is in the layout flow or the slice's constraints.
 | Export to depth-test port, row at the head | at most 8 cycles | 7 (8 at two quad lanes) | slice-signoff-4, 8941156; `make lanes`, 650e907 |
 | Coverage, lines and branches | at least 90% | 100%, 100% | slice-signoff-5, 9771b71 |
 | Mutants caught | 26 of 30, 14 of 20 in control | all, at both levels (6 of the slice's drawn set aside by the tool's rules) | slice-signoff-5, top-signoff-4 |
-| Slice setup at SS, routed, func | slack not negative | +24.6 ps | slice-signoff-10, 1890905 |
-| Slice hold, routed | slack not negative | +0.56 ps | slice-signoff-10, 1890905 |
-| Slice slew | 0.32 ns | no pin over | slice-signoff-10, 1890905 |
-| Slice static IR drop | 1.0% | 0.38% VDD, 0.39% VSS | slice-signoff-10, 1890905 |
-| Slice port skew, clock slew at TT | 47 ps; 60 ps | 22.1 ps (31.3 ps at SS); 57.8 ps | slice-signoff-10, 1890905 |
-| Slice DRC, LVS | clean | clean | slice-signoff-10, 1890905 |
-| Top setup at SS, routed, func | slack not negative | +24.5 ps (sign-off), +26.0 ps flat | top-signoff-7, flat-timing-5, 1890905 |
-| Top hold, routed | slack not negative | +9.7 ps (sign-off), +7.6 ps flat at FF | top-signoff-7, flat-timing-5, 1890905 |
-| Top static IR drop | 2.0% | 0.905% VDD, 0.784% VSS | top-signoff-7, 1890905 |
-| Top slew | 0.32 ns | no pin over; worst 0.2904 ns at SS | top-signoff-7, 1890905 |
-| Top global route overflow, router markers | none | 0; 0 after route and after the ECO | top-route-6, 1890905 |
-| Flat timing, both modes, SS and FF | slack not negative | setup +26.0 ps, hold +7.6 ps; every slice boundary passes, worst +9.3 ps | flat-timing-5, 1890905 |
-| Skew through the hierarchy | 100 ps | 77.6 ps at SS within clk; 31.6 ps aclk to its clk partners | flat-timing-5, 1890905 |
-| Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass | scan-shift-slice-2, scan-shift-top-5, 1890905 |
-| Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 53.6% placed, 61.4% final | slice-signoff-10, 1890905 |
-| Top die | about 188 x 710 um | 192.9 x 723.3 um (139,541 um2) | top-signoff-7, 1890905 |
+| Slice setup at SS, routed, func | slack not negative | +29.2 ps | closure-6, dbd682c |
+| Slice hold, routed | slack not negative | +8.3 ps at FF, +9.3 ps at SS | closure-6, dbd682c |
+| Slice slew | 0.32 ns | no pin over; worst 0.2848 ns at SS | closure-6, dbd682c |
+| Slice static IR drop | 1.0% | 0.396% VDD, 0.426% VSS | closure-6, dbd682c |
+| Slice port skew, clock slew at TT | 47 ps; 60 ps | 34.4 ps (40.9 ps at SS); 27.6 ps | closure-6, dbd682c |
+| Slice DRC, LVS | clean | clean | closure-6, dbd682c |
+| Top setup at SS, routed, func | slack not negative | +12.7 ps (sign-off), +17.2 ps flat | closure-6, dbd682c |
+| Top hold, routed | slack not negative | +8.2 ps at FF (sign-off); flat +5.6 ps func, +4.96 ps shift at FF (margin +5 ps: miss) | closure-6, dbd682c |
+| Top static IR drop | 2.0% | 0.903% VDD, 0.783% VSS | closure-6, dbd682c |
+| Top slew | 0.32 ns | no pin over; worst 0.2875 ns at SS | closure-6, dbd682c |
+| Top global route overflow, router markers | none | 0; 0 after route and after the ECO | closure-6, dbd682c |
+| Flat timing, both modes, SS and FF | closure margins: setup +10 ps, hold +5 ps | setup +17.2 ps; hold +5.6 ps func, +4.96 ps shift (miss); every slice boundary met, u_slice6 +4.96 ps in shift at FF (miss) | closure-6, dbd682c |
+| Skew through the hierarchy | 100 ps | 102.1 ps at SS within clk (miss), 75.9 ps at FF; 30.2 ps aclk to its clk partners | closure-6, dbd682c |
+| Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass | closure-6, dbd682c |
+| Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 54.0% placed, 61.0% final (tests/design_figures.py) | closure-6, dbd682c |
+| Top die | about 188 x 710 um | 192.9 x 723.3 um (139,541 um2) | closure-6, dbd682c |
 
-The top rows (top-route-6, top-signoff-7, flat-timing-5, scan-shift-top-5
-and scan-inputs-3) come from one build of the top on the scripts of commit
-1890905, with the slice of slice-signoff-10 (runs/top_route_6.rst). The
-SLVT share is 8.6% of the slice's cells, 6.7% of the top's own and 8.4% of
-the whole (tests/design_figures.py on the same databases).
+tests/design_figures.py on closure-6's databases: SLVT is 8.6% of the
+slice's 29,575 cells, 6.6% of the top's own 30,838 and 8.4% of the whole
+(267,438 cells with fill and taps).
 
 Every figure that involves the SRAM rests on its typical-only Liberty
 view, so all timing and power figures are estimates.
@@ -187,6 +155,11 @@ Closed:
   +0.56 ps); the clock tree splits flops more than 45 um from their
   buffer onto a buffer of their own (clock slew 27.0 ps at TT on
   closure-2, 57.8 ps on slice build 8).
+- Slice hand-off views committed (views/smm_slice/: LEF abstract and
+  Liberty at SS, TT and FF, generated by `make -C flow/slice views`) and
+  held by sign-off's rebuilt group, which passed on closure-6.
+- Slice record renewed (runs/signoff.csv) by a passing sign-off run with
+  `--record` after the ECO changes moved the wire length by +4.0%.
 - `make signoff` is one command (flow/closure.py): both flows, both
   sign-offs and every own check side by side within 15 threads, with a
   summary and a stage table in build/closure/. Each stage writes a record
@@ -207,14 +180,21 @@ Closed:
   against 9.5 to 12.8 minutes before.
 
 Open:
-- Closure: no `make signoff` from a clean checkout has passed at both
-  levels with the closure margins (runs/closure_runs.rst). closure-6, of
-  commit dbd682c, is the next.
-- `signoff --release` at both levels and release 1.0 wait for a passing
-  closure run.
-- The place stage is not exactly repeatable: two flops took different
-  orientations in two clean builds of commit 19dc60c; the clock tree
-  stage makes the databases equal again. Not traced further.
+- Closure: closure-6 gave SIGNOFF PASS at both levels, but flat timing
+  misses the 100 ps skew through the hierarchy (102.1 ps at SS) and the
+  +5 ps hold margin in the shift mode at FF (+4.96 ps); both stand as
+  project rows in signoff/pending (runs/closure_runs.rst). The skew's
+  cause is in the slice's clock tree stage (a split-off flop two buffers
+  early, a delay buffer of the tree builder overloaded by six clock
+  gates); the fix and a new clean run are next.
+- Release 1.0 waits for a passing closure run. `signoff run
+  signoff/smm_slice.toml --release` already passes on closure-6's build
+  (30 passed, lock group included); the top's has not been run.
+- Whether a clean build of the top repeats is not known: no second top
+  build has been made beside one. The slice's stages repeat (three builds
+  of commit 60dad81's slice scripts, equal byte for byte); the place
+  stage once gave two flops other orientations (two builds of commit
+  19dc60c, not traced), not seen since.
 - Flat timing's margin verdict fails on a bad input (a u_slice5 SPEF with
   every R and C four times over: setup -1889.5 ps, hold -327.1 ps, in the
   self-test), but no bad input has yet put a slack between zero and the
@@ -246,7 +226,7 @@ top's function checks 373 s, the slice's 101 s, each early sign-off under
 90 s.
 
 Other targets: `make signoff` (every level to GDS, both sign-offs and
-every own check, outside CI; about 3.5 hours), `make handoff` (the
+every own check, outside CI; 3 h 5 min for closure-6), `make handoff` (the
 hand-off views in build/handoff/), `make vectors` (test vectors from the reference model),
 `make model` (Murphi models, outside CI), `make place-slice`,
 `make place-top`, `make scan-inputs` (the proof of the functional-mode
