@@ -134,58 +134,60 @@ proc load_groups {loads} {
   return [list $groups $seeds]
 }
 
-set split 0
-foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set driver [[$net getFirstOutput] getInst]
-  if {![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  lassign [centre [$driver getBBox]] driver_x driver_y
-  set loads {}
-  set others 0
-  set far 0
+# the leaf nets below a clock net through buffers, not through clock gates:
+# nets that drive no buffer
+proc leaves_below {net} {
+  set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![[$inst getMaster] isSequential] && ![string match clkload* [$inst getName]] || [string match ICG* $master]} {
-      incr others
-      continue
-    }
-    lassign [centre [$inst getBBox]] x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    lappend loads [list $iterm $x $y $distance]
-    set far [expr {max($far, $distance)}]
-  }
-  if {$far <= 45 * $dbu || ($others == 0 && [llength $loads] < 2)} {
-    continue
-  }
-  if {$others == 0} {
-    # the group farther from the buffer moves
-    lassign [load_groups $loads] groups seeds
-    set distances [lmap seed $seeds {
-      expr {abs([lindex $seed 1] - $driver_x) + abs([lindex $seed 2] - $driver_y)}
-    }]
-    set index [expr {[lindex $distances 0] > [lindex $distances 1] ? 0 : 1}]
-    set group [lindex $groups $index]
-    lassign [lindex $seeds $index] - x y
-  } else {
-    set group {}
-    foreach load $loads {
-      if {[lindex $load 3] > 45 * $dbu} {
-        lappend group $load
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set below [[$inst findITerm Y] getNet]
+      if {$below eq "NULL"} {
+        continue
+      }
+      set deeper [leaves_below $below]
+      if {[llength $deeper] == 0} {
+        lappend found $below
+      } else {
+        lappend found {*}$deeper
       }
     }
-    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
   }
-  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split]
-  set output [odb::dbNet_create $block clknet_split_$split]
+  return $found
+}
+
+# the buffer that drives a net, or none
+proc buffer_driver {net} {
+  if {[$net getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  return $driver
+}
+
+# of two groups of loads by position, the one farther from the driver and
+# its centre
+proc farther_group {loads driver_x driver_y} {
+  lassign [load_groups $loads] groups seeds
+  set distances [lmap seed $seeds {
+    expr {abs([lindex $seed 1] - $driver_x) + abs([lindex $seed 2] - $driver_y)}
+  }]
+  set index [expr {[lindex $distances 0] > [lindex $distances 1] ? 0 : 1}]
+  lassign [lindex $seeds $index] - x y
+  return [list [lindex $groups $index] $x $y]
+}
+
+# loads moved to a copy of their driver, fed from the driver's input net and
+# placed at (x, y); the new buffer and net are clkbuf_NAME and clknet_NAME
+proc split_off {block driver group x y name} {
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_$name]
+  set output [odb::dbNet_create $block clknet_$name]
   $output setSigType CLOCK
   [$buffer findITerm A] connect [[$driver findITerm A] getNet]
   [$buffer findITerm Y] connect $output
@@ -196,11 +198,138 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   }
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# database objects in the order of their names
+proc by_name {objects} {
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $objects
+}
+
+# a load pin, its position and its distance from (x0, y0), in database units
+proc located {iterm x0 y0} {
+  lassign [centre [[$iterm getInst] getBBox]] x y
+  list $iterm $x $y [expr {abs($x - $x0) + abs($y - $y0)}]
+}
+
+# a net's input pins
+proc input_terms {net} {
+  lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}
+}
+
+set split 0
+foreach net [by_name [$block getNets]] {
+  set driver [buffer_driver $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq ""} {
+    continue
+  }
+  lassign [centre [$driver getBBox]] driver_x driver_y
+  set loads {}
+  set others 0
+  set far 0
+  foreach iterm [input_terms $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isSequential] && ![string match clkload* [$inst getName]] || [string match ICG* $master]} {
+      incr others
+      continue
+    }
+    lappend loads [located $iterm $driver_x $driver_y]
+    set far [expr {max($far, [lindex $loads end 3])}]
+  }
+  if {$far <= 45 * $dbu || ($others == 0 && [llength $loads] < 2)} {
+    continue
+  }
+  if {$others == 0} {
+    # the group farther from the buffer moves
+    lassign [farther_group $loads $driver_x $driver_y] group x y
+  } else {
+    # A flop on a branch net is one buffer early against the flops on the
+    # leaves below it, and a buffer of its own fed from the branch's net
+    # left it so: on closure-6 u_merge.lane_depth[503] came 32 ps before the
+    # mean at SS, the slice's earliest register. Such a far flop moves to
+    # the nearest leaf below the branch instead, at the leaves' depth.
+    set leaves_below [leaves_below $net]
+    set moved_to_leaves 0
+    foreach load $loads {
+      if {[lindex $load 3] <= 45 * $dbu || [llength $leaves_below] == 0} {
+        continue
+      }
+      lassign $load iterm x y
+      set best {}
+      foreach leaf $leaves_below {
+        lassign [centre [[[$leaf getFirstOutput] getInst] getBBox]] leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+          set best [list $leaf $distance]
+        }
+      }
+      $iterm disconnect
+      $iterm connect [lindex $best 0]
+      puts [format "%s: %s to leaf %s, %.1f um from its buffer" [$net getName] \
+        [[$iterm getInst] getName] [[lindex $best 0] getName] [expr {[lindex $best 1] / double($dbu)}]]
+      incr moved_to_leaves
+    }
+    if {$moved_to_leaves > 0} {
+      continue
+    }
+    set group {}
+    foreach load $loads {
+      if {[lindex $load 3] > 45 * $dbu} {
+        lappend group $load
+      }
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+  }
+  set buffer [split_off $block $driver $group $x $y split_$split]
   puts [format "%s split: %d of %d loads to %s, farthest load %.1f um from the buffer" [$net getName] \
     [llength $group] [expr {[llength $loads] + $others}] [$buffer getName] [expr {$far / double($dbu)}]]
   incr split
 }
 puts "$split clock nets split"
+
+# The tree builder's delay buffers can feed clock gates far apart: on
+# closure-6 delaybuf_1_clk, a BUFx12, fed five gates and one more delay
+# buffer over 108 um of height (37.8 fF, 53 ps of slew at SS at this
+# stage), and the four X3 gates' registers were the slice's latest, 62 ps
+# after the mean once routed. A net of two or more clock gates and buffers
+# only, with a load more than 45 um from its buffer, is split in two by
+# position as a leaf is: the group farther from the buffer moves to a
+# buffer of the same size, fed from the same net, at its centre.
+set gate_splits 0
+foreach net [by_name [$block getNets]] {
+  # the tree builder's delay buffer nets are not all marked as clock nets
+  set driver [buffer_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [centre [$driver getBBox]] driver_x driver_y
+  set gates {}
+  set far 0
+  set only_gates 1
+  foreach iterm [input_terms $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master] && ![string match BUF* $master]} {
+      set only_gates 0
+      break
+    }
+    lappend gates [located $iterm $driver_x $driver_y]
+    set far [expr {max($far, [lindex $gates end 3])}]
+  }
+  set masters [lmap gate $gates {[[[lindex $gate 0] getInst] getMaster] getName}]
+  set gate_count [llength [lsearch -all $masters ICG*]]
+  if {!$only_gates || $gate_count < 2 || $far <= 45 * $dbu} {
+    continue
+  }
+  lassign [farther_group $gates $driver_x $driver_y] group x y
+  set buffer [split_off $block $driver $group $x $y gates_$gate_splits]
+  puts [format "%s split: %d of %d clock gates to %s, farthest gate %.1f um from the buffer" [$net getName] \
+    [llength $group] [llength $gates] [$buffer getName] [expr {$far / double($dbu)}]]
+  incr gate_splits
+}
+puts "$gate_splits nets of clock gates split"
 detailed_placement
 
 # the clock nets that reach registers with no clock gate on the way
