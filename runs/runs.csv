@@ -51,3 +51,4 @@ closure-4,ae07da9,smm_slice,make signoff from a clean checkout: stopped by hand 
 closure-5,60dad81,smm_slice,make signoff from a clean checkout: slice flow passed (every stage equal to slice-record-1's); stopped by hand at the top flow,29.2 (SS),0,8.3 (FF),0,0,12198,not recorded,not recorded,closure_runs.rst
 closure-6,dbd682c,smm_slice,make signoff from a clean checkout: slice flow and sign-off PASS (record and rebuilt groups pass),29.2 (SS),0,8.3 (FF),0,0,12198,4356,29575,closure_runs.rst
 closure-6,dbd682c,smm_top,make signoff from a clean checkout: top flow and sign-off PASS; flat timing FAIL (skew 102.1 ps at SS; shift hold +4.96 ps at FF),12.7 (SS),0,8.2 (FF),0,0,138482,3628,30838,closure_runs.rst
+slice-cts-skew-1,837a106,smm_slice,closure-6's placed slice with the clock tree change through GDS; sign-off --record SIGNOFF PASS; register clock skew 54.0 ps at SS,28.0 (SS),0,8.0 (FF),0,0,12198,4333,not recorded,slice_cts_skew_1.rst

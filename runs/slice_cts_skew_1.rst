@@ -50,7 +50,37 @@ ECO stages repair setup (closure-6's slice went from +7.1 ps here to
 +29.2 ps after its ECO). The refactored script wrote a ``cts.odb`` equal,
 by digest, to the one of the script as judged.
 
-Not yet run: the route, ECO and sign-off of a slice with this change, the
-flat skew, and a closure run. The committed slice views
-(views/smm_slice/) and the slice's record figures come from closure-6's
-slice, so the next slice build must renew them before a closure run.
+Slice build with the change (slice-cts-skew-1)
+----------------------------------------------
+
+The same scratch build went on through route, ECO, final, views and GDS
+with the committed scripts (8 threads):
+
+- route: setup +16.6 ps at SS (closure-6: +7.9 ps), hold +18.7 ps at SS
+  and +7.6 ps at FF, no overflow, no router marker, 1,421 s;
+- ECO: one round was enough (closure-6 took two); its margins::
+
+    pass func setup at slow: 28.0 ps, at least 10.0 ps
+    pass func hold at slow: 14.4 ps, at least 5.0 ps
+    pass func hold at fast: 8.0 ps, at least 5.0 ps
+    pass shift setup at slow: 9093.2 ps, at least 10.0 ps
+    pass shift hold at slow: 32.1 ps, at least 5.0 ps
+    pass shift hold at fast: 10.1 ps, at least 5.0 ps
+    pass func register clock slew at typical (u_retire.retire_data[8]$_DFF_P_/CLK): 25.7 ps, at most 57.0 ps
+
+  in 1,337 s against closure-6's 2,728 s.
+
+``signoff run signoff/smm_slice.toml -j 8 --record`` on it, in a clone of
+this commit with the build's Liberty views copied into views/smm_slice/,
+gave::
+
+    SIGNOFF PASS smm_slice: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+with the register clock skew at SS at 54.0 ps (closure-6: 94.7 ps), port
+skew 28.4 ps, clock slew 25.7 ps at TT, setup +28.0 ps, hold +8.0 ps at FF,
+wire length 329,194 um. The record renewed the slice rows of
+runs/signoff.csv, and the three Liberty views are committed from this
+build; the LEF abstract is unchanged.
+
+Not yet run: the top on these slice views, flat timing (so the skew
+through the hierarchy with this slice is not known), and a closure run.

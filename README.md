@@ -184,12 +184,12 @@ Open:
   misses the 100 ps skew through the hierarchy (102.1 ps at SS) and the
   +5 ps hold margin in the shift mode at FF (+4.96 ps); both stand as
   project rows in signoff/pending (runs/closure_runs.rst). The skew's
-  cause is in the slice's clock tree stage; a fix takes the slice's
-  register spread at that stage from 75.0 to 44.0 ps
-  (runs/slice_cts_skew_1.rst), not yet carried through route, ECO,
-  sign-off and flat timing. The committed slice views and the slice's
-  record figures must be renewed from a build with it before the next
-  clean run.
+  cause is in the slice's clock tree stage; since commit 837a106 a slice
+  build gives 54.0 ps of register clock skew at SS at sign-off against
+  closure-6's 94.7 ps, and passes sign-off (runs/slice_cts_skew_1.rst).
+  Its Liberty views and record figures are committed. The top on them,
+  flat timing and a clean closure run are next; the shift hold miss has
+  no fix yet.
 - Release 1.0 waits for a passing closure run. `signoff run
   signoff/smm_slice.toml --release` already passes on closure-6's build
   (30 passed, lock group included); the top's has not been run.
