@@ -17,8 +17,11 @@ compares each file with the one just built, so a slice build that no longer
 repeats these views fails sign-off. After a change that moves them, copy
 the new build's views here and commit them with the change.
 
-These copies come from the slice build of the closure-5 run (commit
-60dad81). Another build of the same slice scripts, made beside it from the
-closure-3 build's routed database, wrote the same views byte for byte. How to read them, the one constraint set that
+The LEF comes from the slice build of the closure-5 run (commit 60dad81),
+which another build of the same scripts repeated byte for byte, and
+builds since have written it unchanged. The Liberty views come from the
+slice build slice-cts-skew-1 (commit 837a106, closure-6's placed slice
+with the new clock tree stage), which sign-off passed with this copy in
+place. How to read them, the one constraint set that
 all eight instances share, and what the views leave out are in
 Jejunum-SMM integration notes, section Hand-off views.
