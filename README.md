@@ -191,8 +191,12 @@ Open:
   flat timing and a clean closure run are next; the shift hold miss has
   no fix yet.
 - Release 1.0 waits for a passing closure run. `signoff run
-  signoff/smm_slice.toml --release` already passes on closure-6's build
-  (30 passed, lock group included); the top's has not been run.
+  signoff/smm_slice.toml --release` passed on closure-6's build (30
+  passed, lock group included); the top's has not been run. `make
+  handoff` on closure-6's build stops at its flat timing step, which
+  fails on the same two misses. doc/integration.rst still gives most
+  figures from the runs before closure (slice-signoff-10, top-signoff-7,
+  flat-timing-5), each naming its run.
 - Whether a clean build of the top repeats is not known: no second top
   build has been made beside one. The slice's stages repeat (three builds
   of commit 60dad81's slice scripts, equal byte for byte); the place
