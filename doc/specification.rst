@@ -469,6 +469,17 @@ constraints pick from the parasitics present when they are read. Its first
 run, on the extraction of slice build 8, failed the hold margin at SS
 (+0.8 ps) and the clock slew margin (57.8 ps).
 
+The top times the slices through their Liberty views, whose hold arcs at
+the slice's inputs are shorter than the slice's own worst path to the pin.
+On closure-6's routed top, hold into the export and retire inputs of all
+eight instances read 12.5 to 15.0 ps better at the top than in flat timing
+of the same netlists, and flat timing missed the +5 ps margin there
+(+4.96 ps in shift at FF). The top therefore pads and judges every path into
+a slice input pin to its own margin plus an allowance of 16 ps (the largest
+gap seen, rounded up): its ECO stage fails when hold into a slice input is
+under +21 ps at SS or FF. On closure-6's top with the closure-6 views, that
+check fails at +19.9 ps (``u_slice6/export_data[339]``, ``func`` at FF).
+
 Verification
 ------------
 

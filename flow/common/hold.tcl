@@ -9,18 +9,31 @@
 # margin at 2.7 times that delay. A path from an input port is padded right
 # behind the port's own buffer, never at the register, whose other inputs
 # would lose setup time to the pad.
+#
+# A level that holds hardened blocks sets ::block_pin_hold_allowance (ps):
+# a path that ends at a block's input pin is then padded to the margin plus
+# that allowance, since the block's timing model reads hold there better than
+# flat timing does (see block_pin_hold_allowance in the top's corners.tcl).
 proc pad_hold {hold_margin setup_margin {parasitics -placement}} {
   set cells {HB4xp67_ASAP7_75t_L 38 HB3xp67_ASAP7_75t_L 30 HB2xp67_ASAP7_75t_L 23 HB1xp67_ASAP7_75t_L 16}
   set block [ord::get_db_block]
+  set allowance [block_pin_hold_allowance]
   set total 0
   for {set round 1} {$round <= 5} {incr round} {
     set needs {}
     foreach corner {slow fast} {
       set scale [expr {$corner eq "slow" ? 0.5 : 1.0}]
       foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
-          -endpoint_path_count 1 -slack_max $hold_margin] {
+          -endpoint_path_count 1 -slack_max [expr {$hold_margin + $allowance}]] {
         set pin [get_property $path endpoint]
         if {[get_property $pin is_port]} {
+          continue
+        }
+        set margin $hold_margin
+        if {[at_block_pin $pin]} {
+          set margin [expr {$hold_margin + $allowance}]
+        }
+        if {[get_property $path slack] >= $margin} {
           continue
         }
         set start [get_property $path startpoint]
@@ -31,7 +44,7 @@ proc pad_hold {hold_margin setup_margin {parasitics -placement}} {
         } else {
           set target [list pin [get_full_name $pin] [get_full_name $pin]]
         }
-        set need [expr {($hold_margin - [get_property $path slack]) * $scale}]
+        set need [expr {($margin - [get_property $path slack]) * $scale}]
         if {![dict exists $needs $target] || $need > [dict get $needs $target]} {
           dict set needs $target $need
         }
@@ -82,6 +95,39 @@ proc pad_hold {hold_margin setup_margin {parasitics -placement}} {
     }
   }
   puts "hold pads: $total in all"
+}
+
+# the level's allowance at hardened blocks' input pins, 0 where it sets none
+proc block_pin_hold_allowance {} {
+  if {[info exists ::block_pin_hold_allowance]} {
+    return $::block_pin_hold_allowance
+  }
+  return 0
+}
+
+# whether a timing pin is a pin of a hardened block (a macro of class BLOCK)
+proc at_block_pin {pin} {
+  set term [sta::sta_to_db_pin $pin]
+  if {$term eq "NULL" || $term eq ""} {
+    return 0
+  }
+  return [[[$term getInst] getMaster] isBlock]
+}
+
+# input pins of the hardened blocks, found by query
+proc block_input_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
 }
 
 # hold pads kept from sizing and removal, or released again

@@ -20,6 +20,7 @@
 
 source ../common/open.tcl
 source $::env(MARGIN_CORNERS)
+source ../common/hold.tcl
 
 set setup_floor 10.0
 set hold_floor 5.0
@@ -77,6 +78,28 @@ if {$corner eq "slow"} {
 }
 if {$corner in {slow fast}} {
   judge "hold at $corner" [worst_slack min] $hold_floor min
+  # where the level holds hardened blocks, hold into their input pins is
+  # judged with the level's allowance on top (flow/common/hold.tcl)
+  set allowance [block_pin_hold_allowance]
+  if {$allowance > 0} {
+    set block_pins [block_input_pins]
+    if {[llength $block_pins] == 0} {
+      error "margins: an allowance at block pins is set, but no block input pins are timed"
+    }
+    set worst 1e30
+    set at none
+    foreach pin $block_pins {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+        set at [get_full_name $pin]
+      }
+    }
+    if {$worst >= 1e29} {
+      error "margins: no hold slack at the block input pins"
+    }
+    judge "hold at $corner into block inputs ($at)" $worst [expr {$hold_floor + $allowance}] min
+  }
 } else {
   set worst {0.0 none}
   set pins [register_clock_pins]

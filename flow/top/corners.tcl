@@ -1,6 +1,19 @@
 source ../common/corners.tcl
 source ../common/hold.tcl
 
+# The slice's fast view reads hold at the slice's inputs better than flat
+# timing of the same netlists does: its hold arcs are shorter than the slice's
+# own worst path to the pin (export_data[18] of the slice of commit 837a106:
+# 102.8 ps in the view, where the path reads 187.4 ps of clock latency at the
+# late derate plus 4.95 ps of library hold, less 76.3 ps of data, 116.0 ps).
+# On closure-6's routed top the gap at the export and retire inputs of all
+# eight instances was 12.5 to 15.0 ps, with that slice and with closure-6's
+# own (u_slice6 export inputs: 17.97 ps at the top against 3.0 ps flat, and
+# 19.87 against 5.6). Paths into the slice's inputs are therefore padded and
+# judged 16 ps above the top's own margins (flow/common/hold.tcl,
+# flow/common/margins.tcl).
+set ::block_pin_hold_allowance 16
+
 # The slice has a view for each corner. The SRAM's typical view is read too,
 # since the constraints derate it by name although the top holds none.
 proc corner_libraries {corner} {
