@@ -480,6 +480,20 @@ gap seen, rounded up): its ECO stage fails when hold into a slice input is
 under +21 ps at SS or FF. On closure-6's top with the closure-6 views, that
 check fails at +19.9 ps (``u_slice6/export_data[339]``, ``func`` at FF).
 
+Input port budgets count from the register nearest the mean clock arrival,
+and the top alone leaves the slices' registers out of that mean, which flat
+timing takes in. On closure-8 the top's reference register came 4.6 ps
+later at FF than flat timing's, and hold from ``wb_in_valid[0]`` read
++7.07 ps at the top against +3.18 ps flat, under the +5 ps margin. The sign
+and size of that offset follow the balance of the top's tree against the
+slices' (the top's registers sat 15.5 ps before the slices' at FF on
+closure-6 and 2.0 ps on closure-8), so every other path from an input port
+is padded and judged with an allowance of 8 ps: the ECO stage fails when
+such a path has under +13 ps of hold. On closure-8's top that check fails
+at +7.1 ps (``func`` at FF). Where the port's net has no setup room for a
+pad (``wb_in_valid[0]`` also feeds a clock gate's enable, 44.3 ps of setup
+slack at SS), the register short of hold is padded at its own pin.
+
 Verification
 ------------
 

@@ -100,6 +100,16 @@ if {$corner in {slow fast}} {
     }
     judge "hold at $corner into block inputs ($at)" $worst [expr {$hold_floor + $allowance}] min
   }
+  # and on paths from input ports, with the level's allowance there
+  set port_allowance [port_hold_allowance]
+  if {$port_allowance > 0} {
+    set worst [worst_port_hold]
+    if {[llength $worst] == 0} {
+      error "margins: an allowance on port paths is set, but no path from an input port is timed"
+    }
+    judge "hold at $corner from input ports (to [lindex $worst 1])" [lindex $worst 0] \
+      [expr {$hold_floor + $port_allowance}] min
+  }
 } else {
   set worst {0.0 none}
   set pins [register_clock_pins]

@@ -14,6 +14,18 @@ source ../common/hold.tcl
 # flow/common/margins.tcl).
 set ::block_pin_hold_allowance 16
 
+# An input port's budget counts from the register nearest the mean clock
+# arrival. The top alone leaves the slices' registers out of that mean and
+# flat timing takes them in, so the two pick other reference registers. On
+# closure-8's routed top the top's pick (u_spine_mid/stat_error_out[4])
+# came 4.6 ps later at FF than flat timing's (a u_slice6 register), and hold
+# from wb_in_valid[0] read +7.07 ps at the top against +3.18 ps flat. The
+# sign and size follow the balance of the top's tree against the slices'
+# (closure-6: the top's registers 15.5 ps before the slices' at FF, here
+# 2.0 ps), so every other path from an input port is padded and judged 8 ps
+# above the top's own margins.
+set ::port_hold_allowance 8
+
 # The slice has a view for each corner. The SRAM's typical view is read too,
 # since the constraints derate it by name although the top holds none.
 proc corner_libraries {corner} {
