@@ -209,12 +209,13 @@ Flat timing failed on two counts::
     clock_skew: FAIL over 100 ps: within clk, registers and SRAMs 102.1 ps in func at slow;
     within clk, registers and SRAMs 102.1 ps in shift at slow
 
-- Hold in the shift mode at FF is +4.96 ps, 0.04 ps under the margin, on
-  a path inside the top from ``clk`` to ``aclk``
-  (``u_counters/error_flags[1]`` to ``u_regs/axi_rdata[1]``), and
-  +4.96 ps too at u_slice6's ``export_*`` inputs (figures.txt of the
-  run's shift at FF session). The top's own ECO stage read +10.4 ps in
-  that mode and corner on the slice views.
+- Hold in the shift mode at FF is +4.96 ps, 0.04 ps under the margin, at
+  u_slice6's ``export_*`` inputs (``export6_data[350]`` to
+  ``u_slice6/u_merge.lane_depth[287]``). An earlier version of this record
+  also named a path inside the top from ``clk`` to ``aclk``
+  (``u_counters/error_flags[1]`` to ``u_regs/axi_rdata[1]``); that path is
+  the first in the session's paths.txt and reads +11.7 ps. The top's own
+  ECO stage read +10.4 ps in that mode and corner on the slice views.
 - The skew within ``clk`` is 102.1 ps at SS against 100 ps (75.9 ps at
   FF). The eight slices' registers span 94.7 ps each and the instances lie
   within 7.4 ps of each other. Inside the slice the earliest register is
@@ -251,6 +252,112 @@ figures were those of a diagnostic with the scan paths timed at the
 functional period. Since this run the diagnostic's lines carry a prefix,
 so the record keeps the functional figures (+12.8 ps).
 
+closure-8, commit 12ba775
+-------------------------
+
+Between closure-6 and this run the slice's clock tree changed (commit
+837a106, runs/slice_cts_skew_1.rst) and the top began to pad and judge
+hold into the slices' inputs 16 ps above its own margins (commit 12ba775).
+The reason for the second: flat timing of closure-6's top with the new
+slice (a scratch run, not recorded as a run of its own) met the skew
+(63.8 ps at SS) but read hold +3.0 ps at u_slice6's export inputs in
+``func`` at FF, where the top on the slice views read +17.97 ps. The
+slice's fast view gives shorter hold arcs than the slice's own worst path
+to the pin (``export_data[18]``: 102.8 ps in the view, 116.0 ps on the
+path), and over the export and retire inputs of all eight instances the
+gap was 12.5 to 15.0 ps.
+
+closure-7, of commit 79b2bff, was started and stopped by hand in its
+slice flow once commit 12ba775 was ready. closure-8 is a clean run of its
+own, 2 hours 53 minutes. Summary, stage table, stage records and the placement
+pictures of both levels are in runs/closure_8/::
+
+    four-state         PASS                   5 s
+    lanes              PASS                  20 s
+    slice-flow         PASS                3335 s
+    slice-signoff      PASS                 555 s  SIGNOFF PASS smm_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    scan-shift-slice   PASS                  40 s
+    top-flow           PASS                5165 s
+    top-signoff        PASS                1860 s  SIGNOFF PASS smm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    scan-shift-top     PASS                 410 s
+    scan-inputs        PASS                   5 s
+    flat-timing        FAIL (exit 1)        355 s
+    design-figures     PASS                   5 s
+
+Both sign-offs passed with their record groups comparing against
+runs/signoff.csv, and the slice's rebuilt group found the built LEF and
+Liberty views equal to the committed ones. Every slice stage's outputs
+equal those of the slice-cts-skew-1 build (commit 837a106), views and GDS
+included, so the committed views are this run's.
+
+The top's ECO stage met every margin on its own extraction, the new
+check included::
+
+    pass func setup at slow: 16.0 ps, at least 10.0 ps
+    pass func hold at fast: 7.1 ps, at least 5.0 ps
+    pass func hold at fast into block inputs (u_slice7/clk): 28.3 ps, at least 21.0 ps
+    pass shift hold at fast: 6.0 ps, at least 5.0 ps
+    pass shift hold at fast into block inputs (u_slice6/retire_ready): 29.4 ps, at least 21.0 ps
+    pass func register clock slew at typical (...): 25.3 ps, at most 57.0 ps
+
+The block-input check takes every input pin of a slice, its ``clk`` pin
+too, whose hold slack is that of the paths the slice launches; the check's
+label names an input pin either way.
+
+Flat timing met the skew and every slice boundary, and failed on one path
+of the top::
+
+    flat_timing: FAIL slack under the closure margin: hold 3.2 ps in func at fast, under +5 ps
+    clock_skew: PASS
+
+=====  ======  =========  ========  ==========================================
+Mode   Corner  Setup WNS  Hold WNS  Skew within ``clk`` (registers and SRAMs)
+=====  ======  =========  ========  ==========================================
+func   SS      +19.2 ps   +18.4 ps  62.8 ps
+func   FF      +239.1 ps  +3.2 ps   47.0 ps
+shift  SS      +860.8 ps  +18.4 ps  62.8 ps
+shift  FF      +902.8 ps  +6.4 ps   47.0 ps
+=====  ======  =========  ========  ==========================================
+
+The miss is ``wb_in_valid[0]`` to ``u_wb_south/out_valid[0]``: +3.18 ps
+flat against +7.07 ps at the top. An input port's budget counts from the
+register nearest the mean clock arrival; the top alone leaves the slices'
+registers out of that mean and flat timing takes them in, so the two pick
+other registers, and here the top's pick (``u_spine_mid/stat_error_out[4]``,
+426.78 ps early arrival at FF) came 4.6 ps after flat timing's (a u_slice6
+register, 422.17 ps). The top's hold pad could not go on the port's net,
+which also feeds column 0's clock gate enable (44.3 ps of setup slack at
+SS). Commit 6eb6cfa pads every other path from an input port 8 ps above
+the top's margins, pads a short register at its own pin where the port's
+net has no room, and judges such paths to +13 ps in the ECO stage; that
+check fails on closure-8's top at +7.1 ps, and a probe pad round on
+closure-8's final top added 101 pads, none held back, worst port hold
++16.0 ps. The miss stays in signoff/pending.
+
+Worst boundary slack of each instance, flat, in ps:
+
+========  =======  ======  =======  ======  =======  =======
+Instance  func SS  func SS func FF  func FF shift SS shift FF
+          setup    hold    setup    hold    hold     hold
+========  =======  ======  =======  ======  =======  =======
+u_slice0  42.3     47.0    260.7    14.4    47.8     17.6
+u_slice1  40.7     48.8    259.6    15.5    50.5     18.7
+u_slice2  43.4     45.6    261.7    13.0    47.4     16.2
+u_slice3  36.9     53.0    256.5    15.3    54.8     15.3
+u_slice4  41.9     43.5    260.5    13.4    43.5     16.6
+u_slice5  40.2     49.1    259.4    15.7    50.9     18.9
+u_slice6  43.6     45.2    262.2    12.1    47.0     15.3
+u_slice7  35.5     54.4    255.7    10.7    56.1     10.7
+========  =======  ======  =======  ======  =======  =======
+
+Sign-off figures: slice setup +28.0 ps at SS, hold +8.0 ps at FF and
++14.4 ps at SS, register clock skew 54.0 ps, port skew 28.4 ps at SS,
+clock slew 25.7 ps at TT, static drop 0.402% VDD and 0.433% VSS, 101.0 mW;
+top setup +16.0 ps at SS, hold +7.1 ps at FF and +25.6 ps at SS, static
+drop 0.903% VDD and 0.783% VSS, 827.7 mW, wire 449,084 um. Scan shift of
+both levels, four-state, lanes, the scan-input proof and the design
+figures passed.
+
 Repeatability
 -------------
 
@@ -271,6 +378,9 @@ Commit     Outputs of the two builds
 60dad81    closure-5 against the closure-3 build taken on with the same scripts:
            equal at every stage from synthesis to GDS, views byte for byte
 dbd682c    closure-6 against closure-5: equal at every slice stage
+12ba775    closure-8 against the slice-cts-skew-1 build (837a106, whose ECO stage
+           scripts differ only where the slice sets no allowance): equal at every
+           slice stage, views and GDS included
 =========  ======================================================================
 
 Synthesis, floorplan, macro placement and the power grid also equal those
@@ -284,8 +394,25 @@ the place stage was not traced further; the mirroring step
 
 closure-6 is the first closure run to reach the top's sign-off, flat
 timing, the top's scan shift, the scan-input proof and the design figures.
-No second clean build of the top has been made beside one, so whether the
-top repeats is not known.
+
+The top does not repeat. A second build of the top at commit 12ba775, in
+another clone on a copy of closure-8's slice folder (``make -C flow/top
+gds``, started 16 minutes after closure-8's top flow, at a lower
+priority), gave the same outputs from synthesis through placement. Its
+clock tree stage wrote a database that differs from closure-8's in the
+orientation of three cells only (``hold_pad18852`` N against FN,
+``u_distributor/alloc_data[11]`` N against FN, ``wire17229`` S against FS),
+with equal stage figures. ``optimize_mirroring``, the stage's last step,
+sets orientation; run again on closure-8's database with every mirrored
+cell set back, it gave the same orientations in ten sessions (six at 1
+thread, three of them without address randomization, and four at 10
+threads), so the difference
+comes from an earlier step of the stage, not traced. From there the route
+stage parted: setup at SS +11.2 ps in closure-8 and +6.8 ps in the second
+build, hold at FF +10.1 and +10.0 ps, 169,560 and 169,558 instances. The
+second build's ECO stage was then stopped by the kernel's out-of-memory
+killer (18.4 GB resident) while other runs shared the machine, so its
+later stages are not known.
 
 Flat timing's margin verdict on a bad input
 -------------------------------------------

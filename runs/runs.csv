@@ -52,3 +52,6 @@ closure-5,60dad81,smm_slice,make signoff from a clean checkout: slice flow passe
 closure-6,dbd682c,smm_slice,make signoff from a clean checkout: slice flow and sign-off PASS (record and rebuilt groups pass),29.2 (SS),0,8.3 (FF),0,0,12198,4356,29575,closure_runs.rst
 closure-6,dbd682c,smm_top,make signoff from a clean checkout: top flow and sign-off PASS; flat timing FAIL (skew 102.1 ps at SS; shift hold +4.96 ps at FF),12.7 (SS),0,8.2 (FF),0,0,138482,3628,30838,closure_runs.rst
 slice-cts-skew-1,837a106,smm_slice,closure-6's placed slice with the clock tree change through GDS; sign-off --record SIGNOFF PASS; register clock skew 54.0 ps at SS,28.0 (SS),0,8.0 (FF),0,0,12198,4333,not recorded,slice_cts_skew_1.rst
+closure-8,12ba775,smm_slice,make signoff from a clean checkout: slice flow and sign-off PASS (record and rebuilt groups pass; every stage equal to slice-cts-skew-1's),28.0 (SS),0,8.0 (FF),0,0,12198,4333,29326,closure_runs.rst
+closure-8,12ba775,smm_top,make signoff from a clean checkout: top flow and sign-off PASS; flat timing FAIL (hold +3.18 ps at FF from wb_in_valid[0]; skew 62.8 ps passes),16.0 (SS),0,7.1 (FF),0,0,138482,3611,30619,closure_runs.rst
+top-repeat-1,12ba775,smm_top,second top build on closure-8's slice: equal through placement; clock tree stage differs in three cell orientations; ECO stopped by the out-of-memory killer,6.8 (SS route),0,10.0 (FF route),0,0,138482,not recorded,not recorded,closure_runs.rst

@@ -17,33 +17,34 @@ AXI4-Lite register block, counters and the ends of the writeback bus.
 
 ## Status
 
-**closure-6**, one `make signoff` of commit dbd682c from a clean checkout
-with an empty build folder (3 h 5 min; runs/closure_runs.rst, with its
-summary, stage table and stage records in runs/closure_6/), gave **SIGNOFF
+**closure-8**, one `make signoff` of commit 12ba775 from a clean checkout
+with an empty build folder (2 h 53 min; runs/closure_runs.rst, with its
+summary, stage table and stage records in runs/closure_8/), gave **SIGNOFF
 PASS at both levels** with no tool row pending: the slice with its record
-and rebuilt groups passing, the top with its record group passing. Every
-own script passed except flat timing, which misses on two counts, now
-project rows in signoff/pending:
+and rebuilt groups passing (the committed slice views are this run's), the
+top with its record group passing. Every own script passed except flat
+timing, which met the skew (62.8 ps at SS, against 102.1 ps on closure-6)
+and every slice boundary in both modes at SS and FF, and missed the +5 ps
+hold margin on one path inside the top:
 
-- skew within `clk` through the hierarchy is 102.1 ps at SS against
-  100 ps. Each slice's registers span 94.7 ps: one flop that the slice's
-  clock split moved onto a buffer of its own comes two buffers early, and
-  six clock gates behind an overloaded delay buffer of the tree builder
-  come late. Both are in the slice's clock tree stage.
-- flat hold in the shift mode at FF is +4.96 ps, 0.04 ps under the +5 ps
-  closure margin, on a `clk` to `aclk` path inside the top and at
-  u_slice6's `export_*` inputs.
+- `wb_in_valid[0]` to `u_wb_south/out_valid[0]`, +3.18 ps in `func` at
+  FF (+7.07 ps at the top alone). An input port's budget counts from the
+  register nearest the mean clock arrival, and the top alone leaves the
+  slices' registers out of that mean, so it picked a reference register
+  4.6 ps later than flat timing did. Commit 6eb6cfa pads every path from
+  an input port 8 ps above the top's margins and judges it in the top's
+  ECO stage (that check fails on closure-8's top at +7.1 ps). The miss is
+  a project row in signoff/pending.
 
-So closure is **not** done: it needs the slice clock tree fixed and a new
-clean run. Release 1.0 waits for it. The slice stages of closure-6 equal
-those of two other builds of the same scripts, byte for byte.
+So closure is **not** done: it needs a clean run of 6eb6cfa or later.
+Release 1.0 waits for it.
 
 The spine has one mid station for all eight slices (design review rows
 14 and 15), which took the top's global route from an overflow of 37,376
 to none. The RTL is frozen at commit 6db757c (runs/rtl_freeze.rst): every miss
 that remains is in the layout flow or the slice's constraints.
 
-The table's figures come from closure-6 (commit dbd682c) unless a row
+The table's figures come from closure-8 (commit 12ba775) unless a row
 names another run.
 
 | Target | Limit | Measured | Run, commit |
@@ -52,26 +53,27 @@ names another run.
 | Export to depth-test port, row at the head | at most 8 cycles | 7 (8 at two quad lanes) | slice-signoff-4, 8941156; `make lanes`, 650e907 |
 | Coverage, lines and branches | at least 90% | 100%, 100% | slice-signoff-5, 9771b71 |
 | Mutants caught | 26 of 30, 14 of 20 in control | all, at both levels (6 of the slice's drawn set aside by the tool's rules) | slice-signoff-5, top-signoff-4 |
-| Slice setup at SS, routed, func | slack not negative | +29.2 ps | closure-6, dbd682c |
-| Slice hold, routed | slack not negative | +8.3 ps at FF, +9.3 ps at SS | closure-6, dbd682c |
-| Slice slew | 0.32 ns | no pin over; worst 0.2848 ns at SS | closure-6, dbd682c |
-| Slice static IR drop | 1.0% | 0.396% VDD, 0.426% VSS | closure-6, dbd682c |
-| Slice port skew, clock slew at TT | 47 ps; 60 ps | 34.4 ps (40.9 ps at SS); 27.6 ps | closure-6, dbd682c |
-| Slice DRC, LVS | clean | clean | closure-6, dbd682c |
-| Top setup at SS, routed, func | slack not negative | +12.7 ps (sign-off), +17.2 ps flat | closure-6, dbd682c |
-| Top hold, routed | slack not negative | +8.2 ps at FF (sign-off); flat +5.6 ps func, +4.96 ps shift at FF (margin +5 ps: miss) | closure-6, dbd682c |
-| Top static IR drop | 2.0% | 0.903% VDD, 0.783% VSS | closure-6, dbd682c |
-| Top slew | 0.32 ns | no pin over; worst 0.2875 ns at SS | closure-6, dbd682c |
-| Top global route overflow, router markers | none | 0; 0 after route and after the ECO | closure-6, dbd682c |
-| Flat timing, both modes, SS and FF | closure margins: setup +10 ps, hold +5 ps | setup +17.2 ps; hold +5.6 ps func, +4.96 ps shift (miss); every slice boundary met, u_slice6 +4.96 ps in shift at FF (miss) | closure-6, dbd682c |
-| Skew through the hierarchy | 100 ps | 102.1 ps at SS within clk (miss), 75.9 ps at FF; 30.2 ps aclk to its clk partners | closure-6, dbd682c |
-| Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass | closure-6, dbd682c |
-| Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 54.0% placed, 61.0% final (tests/design_figures.py) | closure-6, dbd682c |
-| Top die | about 188 x 710 um | 192.9 x 723.3 um (139,541 um2) | closure-6, dbd682c |
+| Slice setup at SS, routed, func | slack not negative | +28.0 ps | closure-8, 12ba775 |
+| Slice hold, routed | slack not negative | +8.0 ps at FF, +14.4 ps at SS | closure-8, 12ba775 |
+| Slice slew | 0.32 ns | no pin over; worst 0.2877 ns at SS | closure-8, 12ba775 |
+| Slice static IR drop | 1.0% | 0.402% VDD, 0.433% VSS | closure-8, 12ba775 |
+| Slice port skew, clock slew at TT | 47 ps; 60 ps | 21.7 ps (28.4 ps at SS); 25.7 ps | closure-8, 12ba775 |
+| Slice register clock skew | none of its own (100 ps through the hierarchy) | 54.0 ps at SS (94.7 ps on closure-6) | closure-8, 12ba775 |
+| Slice DRC, LVS | clean | clean | closure-8, 12ba775 |
+| Top setup at SS, routed, func | slack not negative | +16.0 ps (sign-off), +19.2 ps flat | closure-8, 12ba775 |
+| Top hold, routed | slack not negative | +7.1 ps at FF (sign-off); flat +3.18 ps func, +6.4 ps shift at FF (margin +5 ps: miss) | closure-8, 12ba775 |
+| Top static IR drop | 2.0% | 0.903% VDD, 0.783% VSS | closure-8, 12ba775 |
+| Top slew | 0.32 ns | no pin over; worst 0.2833 ns at SS | closure-8, 12ba775 |
+| Top global route overflow, router markers | none | 0; 0 after route and after the ECO | closure-8, 12ba775 |
+| Flat timing, both modes, SS and FF | closure margins: setup +10 ps, hold +5 ps | setup +19.2 ps; hold +3.18 ps func (miss), +6.4 ps shift; every slice boundary met, worst u_slice7 +10.7 ps at FF | closure-8, 12ba775 |
+| Skew through the hierarchy | 100 ps | 62.8 ps at SS within clk, 47.0 ps at FF; 31.0 ps aclk to its clk partners | closure-8, 12ba775 |
+| Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass | closure-8, 12ba775 |
+| Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 54.0% placed, 60.9% final (tests/design_figures.py) | closure-8, 12ba775 |
+| Top die | about 188 x 710 um | 192.9 x 723.3 um (139,541 um2) | closure-8, 12ba775 |
 
-tests/design_figures.py on closure-6's databases: SLVT is 8.6% of the
-slice's 29,575 cells, 6.6% of the top's own 30,838 and 8.4% of the whole
-(267,438 cells with fill and taps).
+tests/design_figures.py on closure-8's databases: SLVT is 8.7% of the
+slice's 29,326 cells, 6.7% of the top's own 30,619 and 8.4% of the whole
+(265,227 cells with fill and taps).
 
 Every figure that involves the SRAM rests on its typical-only Liberty
 view, so all timing and power figures are estimates.
@@ -157,7 +159,7 @@ Closed:
   closure-2, 57.8 ps on slice build 8).
 - Slice hand-off views committed (views/smm_slice/: LEF abstract and
   Liberty at SS, TT and FF, generated by `make -C flow/slice views`) and
-  held by sign-off's rebuilt group, which passed on closure-6.
+  held by sign-off's rebuilt group, which passed on closure-6 and closure-8.
 - Slice record renewed (runs/signoff.csv) by a passing sign-off run with
   `--record` after the ECO changes moved the wire length by +4.0%.
 - `make signoff` is one command (flow/closure.py): both flows, both
@@ -178,34 +180,51 @@ Closed:
   231,000, with 88 SRAMs).
 - CI steps run side by side: 7.5 minutes in a copy on this machine,
   against 9.5 to 12.8 minutes before.
+- Slice clock tree (commit 837a106): far flops on a branch go to the
+  nearest leaf below it and clock gate nets are split by position; slice
+  register clock skew 94.7 -> 54.0 ps at SS, flat skew within `clk`
+  102.1 -> 62.8 ps at SS (closure-8).
+- Top hold into slice inputs: the slice's fast view reads hold at its
+  inputs 12.5 to 15.0 ps better than flat timing, so the top pads those
+  paths 16 ps above its margins and its ECO stage fails under +21 ps
+  (commit 12ba775; specification, "Closure margins"). On closure-8 every
+  slice boundary met hold flat, the worst +10.7 ps (u_slice7, FF), against
+  +4.96 ps on closure-6.
+- Flat timing's margin verdict is seen to fail between zero and the
+  margin on real builds: closure-6 at +4.96 ps and closure-8 at +3.18 ps
+  of hold, each under +5 ps.
 
 Open:
-- Closure: closure-6 gave SIGNOFF PASS at both levels, but flat timing
-  misses the 100 ps skew through the hierarchy (102.1 ps at SS) and the
-  +5 ps hold margin in the shift mode at FF (+4.96 ps); both stand as
-  project rows in signoff/pending (runs/closure_runs.rst). The skew's
-  cause is in the slice's clock tree stage; since commit 837a106 a slice
-  build gives 54.0 ps of register clock skew at SS at sign-off against
-  closure-6's 94.7 ps, and passes sign-off (runs/slice_cts_skew_1.rst).
-  Its Liberty views and record figures are committed. The top on them,
-  flat timing and a clean closure run are next; the shift hold miss has
-  no fix yet.
+- Closure: closure-8 (commit 12ba775) gave SIGNOFF PASS at both levels and
+  met the skew through the hierarchy, but flat timing misses the +5 ps hold
+  margin on one top path from `wb_in_valid[0]` (+3.18 ps in `func` at FF),
+  a project row in signoff/pending (runs/closure_runs.rst). The fix (commit
+  6eb6cfa: port paths padded and judged 8 ps above the top's margins) has
+  been tried only as a probe pad round on closure-8's final top, not in a
+  flow run; a clean closure run of 6eb6cfa or later is next.
 - Release 1.0 waits for a passing closure run. `signoff run
   signoff/smm_slice.toml --release` passed on closure-6's build (30
-  passed, lock group included); the top's has not been run. `make
-  handoff` on closure-6's build stops at its flat timing step, which
-  fails on the same two misses. doc/integration.rst still gives most
-  figures from the runs before closure (slice-signoff-10, top-signoff-7,
-  flat-timing-5), each naming its run.
-- Whether a clean build of the top repeats is not known: no second top
-  build has been made beside one. The slice's stages repeat (three builds
-  of commit 60dad81's slice scripts, equal byte for byte); the place
-  stage once gave two flops other orientations (two builds of commit
-  19dc60c, not traced), not seen since.
-- Flat timing's margin verdict fails on a bad input (a u_slice5 SPEF with
-  every R and C four times over: setup -1889.5 ps, hold -327.1 ps, in the
-  self-test), but no bad input has yet put a slack between zero and the
-  margin, so the floors themselves are not shown apart from zero.
+  passed, lock group included); neither level's has been run on
+  closure-8's build. `make handoff` stops at its flat timing step while
+  flat timing fails. doc/integration.rst still gives most figures from the
+  runs before closure (slice-signoff-10, top-signoff-7, flat-timing-5),
+  each naming its run.
+- The top does not repeat exactly: a second top build of commit 12ba775
+  on closure-8's slice equalled closure-8's through placement, and its
+  clock tree stage gave three cells other orientations (equal stage
+  figures); setup at SS after routing then read +6.8 ps against +11.2 ps.
+  The step that parts was not traced (`optimize_mirroring` alone repeats
+  on the same database). The second build's ECO stage was stopped by the
+  out-of-memory killer, so its later figures are not known. The slice
+  repeats: closure-8's slice equals the slice-cts-skew-1 build at every
+  stage.
+- Hold padding of the top: paths into slice inputs and from input ports
+  get the allowances above, but a path launched by a slice output is
+  padded only to the top's own margin, while the ECO stage's block check
+  judges it (through the slice's `clk` pin) with the 16 ps allowance. On
+  closure-8 such paths read +28.3 ps at the top, so the check passed;
+  a build where they fall between +8 and +21 ps would fail the stage
+  rather than pad them.
 - CI's early sign-off of the top finds no slice Liberty in
   build/slice/views, since CI builds the slice only through placement, so
   the slice's paths are not judged there.
@@ -233,7 +252,7 @@ top's function checks 373 s, the slice's 101 s, each early sign-off under
 90 s.
 
 Other targets: `make signoff` (every level to GDS, both sign-offs and
-every own check, outside CI; 3 h 5 min for closure-6), `make handoff` (the
+every own check, outside CI; 2 h 53 min for closure-8), `make handoff` (the
 hand-off views in build/handoff/), `make vectors` (test vectors from the reference model),
 `make model` (Murphi models, outside CI), `make place-slice`,
 `make place-top`, `make scan-inputs` (the proof of the functional-mode
