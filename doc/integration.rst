@@ -11,21 +11,21 @@ ports. Their widths and cycle-level behaviour are given in Jejunum-SMM
 interface, and the floorplan, clocking and budgets in Jejunum-SMM
 specification.
 
-Both levels are signed off with the installed ``signoff`` command, and flat
-timing of both levels passes in both modes at SS and FF. The figures in
-this note come from the runs below, and each figure is given once, in a
-table that names its run.
+Both levels are signed off with the installed ``signoff`` command. Flat
+timing of both levels meets the skew limit and every slice boundary in
+both modes at SS and FF, but misses the +5 ps closure hold margin on one
+path inside the top (see Timing at hand-off), so this note describes a
+build that is not yet released. The figures in this note come from the
+runs below, and each figure is given once, in a table that names its run.
 
 ==================  ==========================================================
 Run                 Build
 ==================  ==========================================================
-slice-signoff-10    sign-off of slice build 8, scripts of commit 1890905
-top-route-6         the top from an empty build folder, on the views and GDS
-                    of slice build 8
-top-signoff-7       sign-off of the top of top-route-6
-flat-timing-5       both levels flat, top-route-6 with slice build 8
-scan-shift-slice-2  scan shift through the chains of slice build 8
-scan-shift-top-5    scan shift through the chains of top-route-6
+closure-8           one ``make signoff`` of commit 12ba775 from a clean
+                    checkout: both levels to GDS, the sign-off of each, flat
+                    timing of both levels and scan shift through every chain
+top-route-6         an earlier top build with the same power grid scripts,
+                    for the count of bump pads
 ==================  ==========================================================
 
 Hand-off views
@@ -166,8 +166,8 @@ Pins
 =============  ======================  ================
 Level          Outline                 Run
 =============  ======================  ================
-``smm_slice``  76.464 x 166.32 um      slice-signoff-10
-``smm_top``    192.928 x 723.28 um     top-signoff-7
+``smm_slice``  76.464 x 166.32 um      closure-8
+``smm_top``    192.928 x 723.28 um     closure-8
 =============  ======================  ================
 
 Slice pins are named for the slice as drawn. The mirrored column swaps west
@@ -297,51 +297,51 @@ figures below give it from the ports.
      - Run
    * - Slice insertion delay, mean of the view's minimum and maximum
        clock tree path
-     - 276.4 ps
-     - 168.5 ps
+     - 278.9 ps
+     - 167.5 ps
      -
-     - top-route-6
+     - closure-8
    * - ``clk`` port to the eight slice ``clk`` pins
-     - 455.2 to 463.1 ps
-     - 289.2 to 295.6 ps
+     - 452.9 to 460.5 ps
+     - 284.8 to 290.9 ps
      -
-     - top-route-6
+     - closure-8
    * - Mean arrival at the top's ``clk`` registers less that at the slices'
        registers (slice pins plus insertion delay)
-     - +1.0 ps
-     - -6.4 ps
+     - +5.3 ps
+     - -2.0 ps
      -
-     - top-route-6
+     - closure-8
    * - ``clk`` port to every ``clk`` register and SRAM clock pin
-     - 702.1 to 779.7 ps
-     - 436.5 to 492.4 ps
+     - 711.6 to 774.4 ps
+     - 435.5 to 482.4 ps
      -
-     - flat-timing-5
+     - closure-8
    * - ``aclk`` port to every ``aclk`` register
-     - 721.9 to 729.5 ps
-     - 447.5 to 453.5 ps
+     - 731.0 to 736.0 ps
+     - 452.9 to 457.5 ps
      -
-     - flat-timing-5
+     - closure-8
    * - Skew through the hierarchy, ``clk`` registers and SRAMs
-     - 77.6 ps
-     - 55.9 ps
+     - 62.8 ps
+     - 47.0 ps
      - 100 ps
-     - flat-timing-5
+     - closure-8
    * - Skew of the ``aclk`` registers and their ``clk`` partners
-     - 31.6 ps
-     - 22.3 ps
+     - 31.0 ps
+     - 23.3 ps
      - 100 ps
-     - flat-timing-5
-   * - Slice port registers against their mean (22.1 ps at TT)
-     - 31.3 ps
+     - closure-8
+   * - Slice port registers against their mean (21.7 ps at TT)
+     - 28.4 ps
      -
      - 47.15 ps
-     - slice-signoff-10
+     - closure-8
    * - Top port registers against their mean
-     - 34.5 ps
+     - 22.6 ps
      -
      - 47.15 ps
-     - top-signoff-7
+     - closure-8
 
 Resets
 ------
@@ -403,21 +403,21 @@ pads, in the bumps and the package, is outside that limit.
      - Limit
      - Run
    * - Slice static drop, VDD and VSS
-     - 0.38%, 0.39%
+     - 0.402%, 0.433%
      - 1.0%
-     - slice-signoff-10
+     - closure-8
    * - Top static drop, VDD and VSS
-     - 0.905%, 0.784%
+     - 0.903%, 0.783%
      - 2.0%
-     - top-signoff-7
+     - closure-8
    * - Slice power, workload at TT
-     - 101.2 mW
+     - 101.0 mW
      -
-     - slice-signoff-10
+     - closure-8
    * - Block power, workload at TT, each slice counted at the slice figure
-     - 829.8 mW
+     - 827.7 mW
      -
-     - top-signoff-7
+     - closure-8
    * - Bump pads
      - 90 VDD, 72 VSS
      -
@@ -425,7 +425,7 @@ pads, in the bumps and the package, is outside that limit.
    * - Feed points
      - 1,620 VDD, 1,152 VSS
      -
-     - top-signoff-7
+     - closure-8
 
 Scan
 ----
@@ -457,15 +457,15 @@ Both clocks shift at the ``shift`` mode's period of 10 ns (100 MHz).
      - 4
      - 1,342, 1,342, 1,342, 1,341
      - 5,367
-     - scan-shift-slice-2
+     - closure-8
    * - smm_top
      - 9
-     - 6,263, 5,735, 5,681, 5,637, 6,006, 5,707, 5,688, 6,155 (chains 0
+     - 6,261, 5,731, 5,683, 5,636, 6,008, 5,701, 5,696, 6,156 (chains 0
        to 7, each with its slice), 167 (chain 8)
      - 47,039
-     - scan-shift-top-5
+     - closure-8
 
-One load of the longest chain takes 6,263 shift cycles, 62.6 us at 10 ns.
+One load of the longest chain takes 6,261 shift cycles, 62.6 us at 10 ns.
 
 Timing at hand-off
 ------------------
@@ -483,41 +483,53 @@ the slice's own parasitics.
      - Hold
      - Run
    * - ``smm_slice`` alone, both modes at SS, TT and FF
-     - +24.6 ps
-     - +0.56 ps at SS (``wb_in_data[177]``)
-     - slice-signoff-10
+     - +28.0 ps (``wb_in_valid`` to the writeback station's clock gate)
+     - +8.0 ps at FF (a scan path inside ``u_retire``)
+     - closure-8
    * - ``smm_top`` on the slice views, both modes at SS, TT and FF
-     - +24.5 ps
-     - +9.7 ps at FF
-     - top-signoff-7
+     - +16.0 ps (``wb_in_valid[1]`` to a south station clock gate)
+     - +7.1 ps at FF (``wb_in_valid[0]`` to ``u_wb_south/out_valid[0]``)
+     - closure-8
    * - Both levels flat, both modes at SS and FF
-     - +26.0 ps (``func``)
-     - +7.6 ps at FF (``wb_in_valid[1]`` to ``u_wb_south/out_valid[1]``)
-     - flat-timing-5
+     - +19.2 ps (``func``, the same path as the top's)
+     - +3.18 ps at FF (``wb_in_valid[0]`` to ``u_wb_south/out_valid[0]``),
+       under the +5 ps closure margin
+     - closure-8
    * - Writeback inputs of the eight instances, flat
      -
-     - +44.6 ps or more, at FF
-     - flat-timing-5
+     - +62.6 ps or more, at FF
+     - closure-8
 
-The slice's own worst hold lies on a writeback input whose port drives its
-repeater with no buffer of its own. That margin comes from the slice's
-budget for the bus inputs, and flat timing gives the same inputs far more.
+The two hold figures of the top's path from ``wb_in_valid[0]`` differ
+because an input port's budget counts from the register nearest the mean
+clock arrival: the top alone takes that mean over its own registers and
+flat timing over all of them, slices included, so the two pick other
+reference registers (4.6 ps apart at FF in closure-8).
+
+The slice's Liberty views read hold at the slice's inputs better than flat
+timing does: on closure-6's top, hold into the export and retire inputs of
+all eight instances was 12.5 to 15.0 ps better on the views. Their hold
+arcs are shorter than the slice's own worst path to the pin
+(``export_data[18]``: 102.8 ps in the fast view, 116.0 ps on the path). The
+top's flow pads paths into slice inputs 16 ps above its own margin for that
+reason. Chip timing that reads the top's Liberty view should expect the
+same kind of difference at the top's inputs; it has not been measured.
 
 Worst boundary slack of each instance over both modes and both corners, in
-flat-timing-5. For every instance the worst setup is in the ``func`` mode at
+closure-8. For every instance the worst setup is in the ``func`` mode at
 SS through ``retire_ready``, and the worst hold in the ``func`` mode at FF.
 
 ==========  ===========  ===========  ==========================
 Instance    Setup        Hold         Hold, through
 ==========  ===========  ===========  ==========================
-u_slice0    +43.1 ps     +16.0 ps     ``retire_ready``
-u_slice1    +41.1 ps     +16.3 ps     ``stat_*``
-u_slice2    +43.4 ps     +15.4 ps     ``retire_ready``
-u_slice3    +36.2 ps     +19.8 ps     ``stat_*``
-u_slice4    +42.8 ps     +16.1 ps     ``retire_ready``
-u_slice5    +40.9 ps     +17.6 ps     ``retire_ready``
-u_slice6    +43.6 ps     +14.8 ps     ``retire_ready``
-u_slice7    +35.1 ps     +9.3 ps      ``wb_out_*``
+u_slice0    +42.3 ps     +14.4 ps     ``retire_ready``
+u_slice1    +40.7 ps     +15.5 ps     ``export_*``
+u_slice2    +43.4 ps     +13.0 ps     ``export_*``
+u_slice3    +36.9 ps     +15.3 ps     ``wb_out_*``
+u_slice4    +41.9 ps     +13.4 ps     ``export_*``
+u_slice5    +40.2 ps     +15.7 ps     ``retire_ready``
+u_slice6    +43.6 ps     +12.1 ps     ``export_*``
+u_slice7    +35.5 ps     +10.7 ps     ``wb_out_*``
 ==========  ===========  ===========  ==========================
 
 The flat report is written by ``tests/flat_timing.py`` (``make
@@ -577,45 +589,45 @@ What was not run
        of each GDS to the cells' pins and extracted no device. At the top
        the trace stops at the slice pins, and the slice's own run traced
        inside the slice.
-     - slice-signoff-10, top-signoff-7
+     - closure-8
    * - Antenna
      - The kit has no antenna rules, so neither level was checked.
-     - slice-signoff-10, top-signoff-7
+     - closure-8
    * - DRC
      - The deck ran on 36 of the slice's 136 windows and on 292 of the
        top's 1,460. Markers in rules that stock blocks also break were not
-       judged (18,926 in 15 rules on the slice, 560,130 in 17 rules on the
+       judged (17,101 in 13 rules on the slice, 554,387 in 17 rules on the
        top).
-     - slice-signoff-10, top-signoff-7
+     - closure-8
    * - Parasitics
      - One extraction rule set serves SS, TT and FF.
      - every run
    * - Equivalence
      - Compared with ``scan_en`` at 0 only. The scan outputs were not
        compared.
-     - slice-signoff-10, top-signoff-7
+     - closure-8
    * - Clock crossings
      - The ``shift`` mode was not searched. At the top, ``clk`` and
        ``aclk`` are declared related and left to timing.
-     - slice-signoff-10, top-signoff-7
+     - closure-8
    * - Power and IR drop
      - The activity comes from a simulation without cell delays, so glitch
        power is left out. The drop is static only.
-     - slice-signoff-10, top-signoff-7
+     - closure-8
    * - Fanout
      - Neither the Liberty views nor the constraints limit fanout.
-     - slice-signoff-10, top-signoff-7
+     - closure-8
    * - Non-default rules
      - Nets with a non-default rule, such as the top's double-spaced clock
        trunk, were held to the LEF spacing and not to their rule.
-     - slice-signoff-10, top-signoff-7
+     - closure-8
    * - Flat timing
      - SS and FF only. TT is timed by each level's sign-off.
-     - flat-timing-5
+     - closure-8
    * - Scan
      - Shift simulation through every chain. No test patterns were
        generated or simulated.
-     - scan-shift-slice-2, scan-shift-top-5
+     - closure-8
    * - Top views
      - No run in the project reads the top's LEF and Liberty views, so they
        have not been compared with flat timing.

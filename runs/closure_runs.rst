@@ -233,19 +233,19 @@ Flat timing failed on two counts::
 Both misses are listed in signoff/pending as project rows. Worst boundary
 slack of each instance, flat, in ps:
 
-========  =======  ======  =======  ======  =======  =======
-Instance  func SS  func SS func FF  func FF shift SS shift FF
-          setup    hold    setup    hold    hold     hold
-========  =======  ======  =======  ======  =======  =======
-u_slice0  38.1     41.8    256.2    8.1     41.2     7.4
-u_slice1  36.5     43.3    255.1    9.2     42.6     8.5
-u_slice2  39.3     40.7    257.9    6.2     40.1     5.5
-u_slice3  33.1     47.1    252.8    11.7    46.4     11.1
-u_slice4  37.8     42.1    256.0    8.2     41.4     7.5
-u_slice5  36.0     43.6    254.8    9.2     42.9     8.5
-u_slice6  39.2     40.2    258.0    5.6     39.6     5.0
-u_slice7  31.9     48.0    252.2    12.1    47.3     11.4
-========  =======  ======  =======  ======  =======  =======
+========  =======  =======  =======  =======  ========  ========
+Instance  func SS  func SS  func FF  func FF  shift SS  shift FF
+          setup    hold     setup    hold     hold      hold
+========  =======  =======  =======  =======  ========  ========
+u_slice0  38.1     41.8     256.2    8.1      41.2      7.4
+u_slice1  36.5     43.3     255.1    9.2      42.6      8.5
+u_slice2  39.3     40.7     257.9    6.2      40.1      5.5
+u_slice3  33.1     47.1     252.8    11.7     46.4      11.1
+u_slice4  37.8     42.1     256.0    8.2      41.4      7.5
+u_slice5  36.0     43.6     254.8    9.2      42.9      8.5
+u_slice6  39.2     40.2     258.0    5.6      39.6      5.0
+u_slice7  31.9     48.0     252.2    12.1     47.3      11.4
+========  =======  =======  =======  =======  ========  ========
 
 The top's ``7_final`` record shows setup -571.4 ps at SS: its last
 figures were those of a diagnostic with the scan paths timed at the
@@ -336,19 +336,19 @@ closure-8's final top added 101 pads, none held back, worst port hold
 
 Worst boundary slack of each instance, flat, in ps:
 
-========  =======  ======  =======  ======  =======  =======
-Instance  func SS  func SS func FF  func FF shift SS shift FF
-          setup    hold    setup    hold    hold     hold
-========  =======  ======  =======  ======  =======  =======
-u_slice0  42.3     47.0    260.7    14.4    47.8     17.6
-u_slice1  40.7     48.8    259.6    15.5    50.5     18.7
-u_slice2  43.4     45.6    261.7    13.0    47.4     16.2
-u_slice3  36.9     53.0    256.5    15.3    54.8     15.3
-u_slice4  41.9     43.5    260.5    13.4    43.5     16.6
-u_slice5  40.2     49.1    259.4    15.7    50.9     18.9
-u_slice6  43.6     45.2    262.2    12.1    47.0     15.3
-u_slice7  35.5     54.4    255.7    10.7    56.1     10.7
-========  =======  ======  =======  ======  =======  =======
+========  =======  =======  =======  =======  ========  ========
+Instance  func SS  func SS  func FF  func FF  shift SS  shift FF
+          setup    hold     setup    hold     hold      hold
+========  =======  =======  =======  =======  ========  ========
+u_slice0  42.3     47.0     260.7    14.4     47.8      17.6
+u_slice1  40.7     48.8     259.6    15.5     50.5      18.7
+u_slice2  43.4     45.6     261.7    13.0     47.4      16.2
+u_slice3  36.9     53.0     256.5    15.3     54.8      15.3
+u_slice4  41.9     43.5     260.5    13.4     43.5      16.6
+u_slice5  40.2     49.1     259.4    15.7     50.9      18.9
+u_slice6  43.6     45.2     262.2    12.1     47.0      15.3
+u_slice7  35.5     54.4     255.7    10.7     56.1      10.7
+========  =======  =======  =======  =======  ========  ========
 
 Sign-off figures: slice setup +28.0 ps at SS, hold +8.0 ps at FF and
 +14.4 ps at SS, register clock skew 54.0 ps, port skew 28.4 ps at SS,

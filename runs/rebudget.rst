@@ -31,17 +31,17 @@ Budgets before and after
 
 Delays in ps from the mean clock arrival at the slice's port registers.
 
-=============================================  ==========  ==========  ==========  ==========
-Ports                                          Input -max  Input -min  Output -max Output -min
-=============================================  ==========  ==========  ==========  ==========
-``export_valid``, ``export_data``              450         0 to -20    450         0
-``retire_ready``                               450         0 to -20    450         0
-``export_ready``, ``export_alloc``             450         0           450         0
-``retire_valid``, ``retire_data``              450         0           450         0
-``alloc_*``, ``cfg_*``, ``rst_n``, ``stat_*``  350         0           350         0
-``wb_in_*``, ``wb_out_*``                      520         0           520         0
-``scan_*``                                     350         0           350         0
-=============================================  ==========  ==========  ==========  ==========
+=============================================  ==========  ==========  ===========  ===========
+Ports                                          Input -max  Input -min  Output -max  Output -min
+=============================================  ==========  ==========  ===========  ===========
+``export_valid``, ``export_data``              450         0 to -20    450          0
+``retire_ready``                               450         0 to -20    450          0
+``export_ready``, ``export_alloc``             450         0           450          0
+``retire_valid``, ``retire_data``              450         0           450          0
+``alloc_*``, ``cfg_*``, ``rst_n``, ``stat_*``  350         0           350          0
+``wb_in_*``, ``wb_out_*``                      520         0           520          0
+``scan_*``                                     350         0           350          0
+=============================================  ==========  ==========  ===========  ===========
 
 Only the hold budget of the outer inputs changed. -20 ps covers the 8.5 ps
 miss with about 11 ps to spare, since flat hold inside a partition came
@@ -54,36 +54,36 @@ Worst boundary slack of each instance
 
 Before the rebudget (flat-timing-2), worst over all ports of the instance:
 
-========  ===========  ==========  ===========  ==========  ============  ===========
+========  ===========  ===========  ===========  ===========  ============  ============
 Instance  func SS set  func SS hld  func FF set  func FF hld  shift SS hld  shift FF hld
-========  ===========  ==========  ===========  ==========  ============  ===========
-u_slice0  41.2         10.3        258.4        -7.7        15.1          -4.3
-u_slice1  40.0         11.6        258.3        -7.6        16.4          -4.3
-u_slice2  41.2         10.1        259.0        -8.4        14.9          -5.1
-u_slice3  40.1         11.6        258.3        -7.4        16.3          -4.1
-u_slice4  40.7         10.8        258.2        -7.5        15.6          -4.1
-u_slice5  40.9         10.6        258.7        -8.1        15.4          -4.8
-u_slice6  40.9         10.4        258.9        -8.5        15.2          -5.1
-u_slice7  40.4         11.3        258.5        -7.6        16.0          -4.3
-========  ===========  ==========  ===========  ==========  ============  ===========
+========  ===========  ===========  ===========  ===========  ============  ============
+u_slice0  41.2         10.3         258.4        -7.7         15.1          -4.3
+u_slice1  40.0         11.6         258.3        -7.6         16.4          -4.3
+u_slice2  41.2         10.1         259.0        -8.4         14.9          -5.1
+u_slice3  40.1         11.6         258.3        -7.4         16.3          -4.1
+u_slice4  40.7         10.8         258.2        -7.5         15.6          -4.1
+u_slice5  40.9         10.6         258.7        -8.1         15.4          -4.8
+u_slice6  40.9         10.4         258.9        -8.5         15.2          -5.1
+u_slice7  40.4         11.3         258.5        -7.6         16.0          -4.3
+========  ===========  ===========  ===========  ===========  ============  ============
 
 The shift mode's setup slack is above 7.5 ns on every instance.
 
 After the rebudget: flat-timing-3, on the slice of slice-signoff-7 and the
 top of top-route-4 (scripts of commit 1244b9b), 339 s:
 
-========  ===========  ==========  ===========  ==========  ============  ===========
+========  ===========  ===========  ===========  ===========  ============  ============
 Instance  func SS set  func SS hld  func FF set  func FF hld  shift SS hld  shift FF hld
-========  ===========  ==========  ===========  ==========  ============  ===========
-u_slice0  50.6         56.3        262.1        14.9        64.6          21.7
-u_slice1  50.6         57.7        262.3        15.2        66.0          22.0
-u_slice2  46.9         60.8        259.5        17.8        69.2          24.6
-u_slice3  44.1         60.1        257.1        13.2        60.1          13.2
-u_slice4  50.2         56.5        261.9        14.9        64.8          21.7
-u_slice5  50.1         57.0        262.1        14.9        65.3          21.7
-u_slice6  47.1         59.7        259.8        16.9        68.0          23.7
-u_slice7  42.9         51.7        256.6        4.1         51.7          4.1
-========  ===========  ==========  ===========  ==========  ============  ===========
+========  ===========  ===========  ===========  ===========  ============  ============
+u_slice0  50.6         56.3         262.1        14.9         64.6          21.7
+u_slice1  50.6         57.7         262.3        15.2         66.0          22.0
+u_slice2  46.9         60.8         259.5        17.8         69.2          24.6
+u_slice3  44.1         60.1         257.1        13.2         60.1          13.2
+u_slice4  50.2         56.5         261.9        14.9         64.8          21.7
+u_slice5  50.1         57.0         262.1        14.9         65.3          21.7
+u_slice6  47.1         59.7         259.8        16.9         68.0          23.7
+u_slice7  42.9         51.7         256.6        4.1          51.7          4.1
+========  ===========  ===========  ===========  ===========  ============  ============
 
 Every boundary of all eight instances now meets setup and hold in both
 modes at both corners. Through the rebudgeted inputs the worst hold at FF is
@@ -97,18 +97,18 @@ boundary.
 On the closure run closure-6 (commit dbd682c, flat timing of its slice and
 top databases, 345 s), worst over all ports of the instance, in ps:
 
-========  ===========  ==========  ===========  ==========  ============  ===========
+========  ===========  ===========  ===========  ===========  ============  ============
 Instance  func SS set  func SS hld  func FF set  func FF hld  shift SS hld  shift FF hld
-========  ===========  ==========  ===========  ==========  ============  ===========
-u_slice0  38.1         41.8        256.2        8.1         41.2          7.4
-u_slice1  36.5         43.3        255.1        9.2         42.6          8.5
-u_slice2  39.3         40.7        257.9        6.2         40.1          5.5
-u_slice3  33.1         47.1        252.8        11.7        46.4          11.1
-u_slice4  37.8         42.1        256.0        8.2         41.4          7.5
-u_slice5  36.0         43.6        254.8        9.2         42.9          8.5
-u_slice6  39.2         40.2        258.0        5.6         39.6          5.0
-u_slice7  31.9         48.0        252.2        12.1        47.3          11.4
-========  ===========  ==========  ===========  ==========  ============  ===========
+========  ===========  ===========  ===========  ===========  ============  ============
+u_slice0  38.1         41.8         256.2        8.1          41.2          7.4
+u_slice1  36.5         43.3         255.1        9.2          42.6          8.5
+u_slice2  39.3         40.7         257.9        6.2          40.1          5.5
+u_slice3  33.1         47.1         252.8        11.7         46.4          11.1
+u_slice4  37.8         42.1         256.0        8.2          41.4          7.5
+u_slice5  36.0         43.6         254.8        9.2          42.9          8.5
+u_slice6  39.2         40.2         258.0        5.6          39.6          5.0
+u_slice7  31.9         48.0         252.2        12.1         47.3          11.4
+========  ===========  ===========  ===========  ===========  ============  ============
 
 The shift mode's setup slack is above 7.6 ns on every instance. All eight
 instances, the mirrored column (u_slice4 to u_slice7) included, are timed

@@ -42,14 +42,14 @@ Fix
   worst pins). Each check was run once on the previous ECO database and
   failed there (one violator; 66.8 ps).
 
-========================================  ==============  ===============
-Figure                                    slice-signoff-4 slice-signoff-5
-========================================  ==============  ===============
-Setup at SS                               +17.7 ps        +15.1 ps
-Hold at SS                                +1.3 ps         +0.28 ps
-Slew violators (electrical)               1 (0.333 ns)    0
-Clock slew at TT                          55.7 ps         50.7 ps
-========================================  ==============  ===============
+===========================  ===============================  ========
+Figure                       slice-signoff-4 slice-signoff-5
+===========================  ===============================  ========
+Setup at SS                  +17.7 ps                         +15.1 ps
+Hold at SS                   +1.3 ps                          +0.28 ps
+Slew violators (electrical)  1 (0.333 ns)                     0
+Clock slew at TT             55.7 ps                          50.7 ps
+===========================  ===============================  ========
 
 Hold at SS is thin. The worst path (``wb_in_data[83]`` to
 ``u_wb_station.out_data[83]``) is not on a split net; its margin moved with

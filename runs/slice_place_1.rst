@@ -12,18 +12,18 @@ Synthesis at WC with LVT, RVT and SLVT gave 21,015 cells, 5,367 of them
 flops and 11 the SRAMs. SLVT was 16.5% of the cells after synthesis and
 11.4% after placement.
 
-=========================  ===========================================
-Figure                     Value
-=========================  ===========================================
-Die                        76.464 x 166.32 um
-Core                       74.304 x 164.16 um (1:2.21)
-Utilization                53.7% (cells and macros over core, no taps)
-Standard cells placed      21,161 (1,538 repair buffers), 3,584 um2
-Tap and end cells          4,353
-Setup at SS, func          WNS 0, TNS 0, worst slack +177 ps
+==================================================================  ============================================
+Figure                                                              Value
+==================================================================  ============================================
+Die                                                                 76.464 x 166.32 um
+Core                                                                74.304 x 164.16 um (1:2.21)
+Utilization                                                         53.7% (cells and macros over core, no taps)
+Standard cells placed                                               21,161 (1,538 repair buffers), 3,584 um2
+Tap and end cells                                                   4,353
+Setup at SS, func                                                   WNS 0, TNS 0, worst slack +177 ps
 Worst register to register +248 ps, clamp compare in ``smm_merge``
-Hold, ideal clocks         -7 ps on input ports with zero minimum delay
-=========================  ===========================================
+Hold, ideal clocks                                                  -7 ps on input ports with zero minimum delay
+==================================================================  ============================================
 
 The report's worst paths are retire and writeback port paths against
 their 450 and 520 ps budgets::

@@ -14,15 +14,15 @@ register pin per round, sized for the larger need of the two corners, and
 none where the pad would leave too little setup at SS. The stock repair
 only finishes the rest.
 
-==============================  ==================  ==================
-Figure after repair             top-cts-1           top-cts-2
-==============================  ==================  ==================
-Setup WNS, TNS at SS            -170.5, -1401.4 ps  -36.8, -92.5 ps
-Hold WNS at FF, SS              -0.6, +25.2 ps      +10.6, +32.4 ps
-Hold cells                      2,460               4,803 pads, 8 stock
-Cells with taps, area           51,191, 106,502 um2 53,543, 106,672 um2
-Worst port register from mean   +37.6 ps            +38.3 ps (bar 47.2)
-==============================  ==================  ==================
+=============================  =======================================  ===================
+Figure after repair            top-cts-1                                top-cts-2
+=============================  =======================================  ===================
+Setup WNS, TNS at SS           -170.5, -1401.4 ps                       -36.8, -92.5 ps
+Hold WNS at FF, SS             -0.6, +25.2 ps                           +10.6, +32.4 ps
+Hold cells                     2,460                                    4,803 pads, 8 stock
+Cells with taps, area          51,191, 106,502 um2 53,543, 106,672 um2
+Worst port register from mean  +37.6 ps                                 +38.3 ps (bar 47.2)
+=============================  =======================================  ===================
 
 The remaining misses are five raster inputs into u_raster_port.skid_data
 registers on late leaves, about +35 ps from the mean.

@@ -54,25 +54,25 @@ Changes
 Figures
 -------
 
-=====================================  ===================  ===================
-Stage                                  Setup WNS at SS      Hold WNS at FF
-=====================================  ===================  ===================
-Clock tree, after repair               +12.7 ps             -18.2 ps
-Global route, after repair             +1.7 ps              +8.7 ps
-Final, extracted, func                 +19.7 ps             +4.5 ps
-=====================================  ===================  ===================
+==========================  ===============  ==============
+Stage                       Setup WNS at SS  Hold WNS at FF
+==========================  ===============  ==============
+Clock tree, after repair    +12.7 ps         -18.2 ps
+Global route, after repair  +1.7 ps          +8.7 ps
+Final, extracted, func      +19.7 ps         +4.5 ps
+==========================  ===============  ==============
 
 Global route ended with no overflow and detailed routing with no marker.
 3,635 hold pads went in at the clock tree stage and 11 at global route
 (3,758 and 286 on top-route-1).
 
-=========================================  ===============  ===============
-Clock, extracted, slow corner              top-route-1      top-route-2
-=========================================  ===============  ===============
-Slice clock pins                           454 to 505 ps    462.3 to 463.0
-Top registers, earliest to latest          710 to 863 ps    707 to 770 ps
-Top registers' mean against the slices'    not recorded     +2.1 ps
-=========================================  ===============  ===============
+=======================================  =============  ==============
+Clock, extracted, slow corner            top-route-1    top-route-2
+=======================================  =============  ==============
+Slice clock pins                         454 to 505 ps  462.3 to 463.0
+Top registers, earliest to latest        710 to 863 ps  707 to 770 ps
+Top registers' mean against the slices'  not recorded   +2.1 ps
+=======================================  =============  ==============
 
 Sign-off
 --------
@@ -81,29 +81,20 @@ Run top-signoff-3 (``signoff run signoff/smm_top.toml -j 8 --record``,
 30 minutes, DRC most of it) gave SIGNOFF FAIL smm_top on this build:
 slack, electrical, ir and clocks each failed only on a pending row under
 which nothing failed any more (runs/top_signoff_3.txt). With those four
-rows removed, run top-signoff-4 on the same build gave SIGNOFF - equiv and rtl: each top chain passes the top's head flops before
-  slice k's first scan input. A development build that fed each slice
-  straight from its scan port, as the RTL does, missed setup by 287 ps
-  after the clock tree stage's repair on the 600 um run from the north
-  edge to slice 0 (a 472 ps input budget), so it was stopped and the
-  stitching kept as it was.
-- Flat hold at FF on the slices' export and retire inputs (above).
-- The power grid's feed points model each 19 um bump pad as points on its
-  straps where the rail's M8 passes under it; the package's own drop above
-  the pads is outside the limit.
+rows removed, run top-signoff-4 on the same build gave SIGNOFF OPEN
 smm_top, equiv and rtl open (runs/top_signoff_4.txt).
 
-=====================================  ===============  ===============
-Figure                                 top-signoff-2    top-signoff-4
-=====================================  ===============  ===============
-Setup, worst of all modes and corners  +6.4 ps          +17.9 ps
-Hold, worst                            -28.7 ps (FF)    +4.8 ps (FF)
-Static drop, VDD / VSS                 9.8% / 5.0%      0.90% / 0.78%
-Clock slew at TT                       129.6 ps         28.6 ps
-Port skew at SS (limit 47.2 ps)        46.2 ps          33.4 ps
-Slew pins over the limit               47 (FF)          0
-Power                                  828 mW           828.1 mW
-=====================================  ===============  ===============
+=====================================  =============  =============
+Figure                                 top-signoff-2  top-signoff-4
+=====================================  =============  =============
+Setup, worst of all modes and corners  +6.4 ps        +17.9 ps
+Hold, worst                            -28.7 ps (FF)  +4.8 ps (FF)
+Static drop, VDD / VSS                 9.8% / 5.0%    0.90% / 0.78%
+Clock slew at TT                       129.6 ps       28.6 ps
+Port skew at SS (limit 47.2 ps)        46.2 ps        33.4 ps
+Slew pins over the limit               47 (FF)        0
+Power                                  828 mW         828.1 mW
+=====================================  =============  =============
 
 The worst setup path runs from ``wb_in_valid[1]`` to a clock gate's enable
 in the south writeback station, and the worst hold path from a south
@@ -114,14 +105,14 @@ Flat timing and scan shift
 
 ``python3 tests/flat_timing.py --jobs 2`` (flat-timing-2, 331 s):
 
-=====  ======  =========  ========  ===========  ============  =============
-Mode   Corner  Setup WNS  Hold WNS  Hold misses  Skew, clk     aclk to clk
-=====  ======  =========  ========  ===========  ============  =============
-func   SS      +18.9 ps   +10.1 ps  0            73.2 ps       35.4 ps
-func   FF      +220.5 ps  -8.5 ps   736          54.0 ps       15.8 ps
-shift  SS      +864.8 ps  +11.1 ps  0            73.2 ps       35.4 ps
-shift  FF      +903.7 ps  -5.1 ps   97           54.0 ps       15.8 ps
-=====  ======  =========  ========  ===========  ============  =============
+=====  ======  =========  ========  ===========  =========  ===========
+Mode   Corner  Setup WNS  Hold WNS  Hold misses  Skew, clk  aclk to clk
+=====  ======  =========  ========  ===========  =========  ===========
+func   SS      +18.9 ps   +10.1 ps  0            73.2 ps    35.4 ps
+func   FF      +220.5 ps  -8.5 ps   736          54.0 ps    15.8 ps
+shift  SS      +864.8 ps  +11.1 ps  0            73.2 ps    35.4 ps
+shift  FF      +903.7 ps  -5.1 ps   97           54.0 ps    15.8 ps
+=====  ======  =========  ========  ===========  =========  ===========
 
 The clock skew check passes. Every flat hold miss lies on the export and
 retire inputs of the slices, which come from the top's input ports: at FF
