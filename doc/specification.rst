@@ -475,9 +475,12 @@ On closure-6's routed top, hold into the export and retire inputs of all
 eight instances read 12.5 to 15.0 ps better at the top than in flat timing
 of the same netlists, and flat timing missed the +5 ps margin there
 (+4.96 ps in shift at FF). The top therefore pads and judges every path into
-a slice input pin to its own margin plus an allowance of 16 ps (the largest
-gap seen, rounded up): its ECO stage fails when hold into a slice input is
-under +21 ps at SS or FF. On closure-6's top with the closure-6 views, that
+a slice input pin, and every path that a slice launches (judged at the
+slice's clock pin), to its own margin plus an allowance of 16 ps (the
+largest gap seen, rounded up): its ECO stage fails when such a path has
+under +21 ps of hold at SS or FF. The launched paths need it too: on
+closure-6, hold from the slices' ``stat_*`` outputs read +35.7 ps at the
+top and +22.9 ps flat. On closure-6's top with the closure-6 views, that
 check fails at +19.9 ps (``u_slice6/export_data[339]``, ``func`` at FF).
 
 Input port budgets count from the register nearest the mean clock arrival,

@@ -14,8 +14,9 @@
 # A level that holds hardened blocks sets two allowances (ps), since its
 # own timing reads hold better than flat timing does in two places (see the
 # top's corners.tcl): ::block_pin_hold_allowance for a path that ends at a
-# block's input pin, and ::port_hold_allowance for any other path from an
-# input port. Such a path is padded to the margin plus its allowance.
+# block's input pin or starts at a block (its clock pin), and
+# ::port_hold_allowance for any other path from an input port. Such a path
+# is padded to the margin plus its allowance.
 proc pad_hold {hold_margin setup_margin {parasitics -placement}} {
   set cells {HB4xp67_ASAP7_75t_L 38 HB3xp67_ASAP7_75t_L 30 HB2xp67_ASAP7_75t_L 23 HB1xp67_ASAP7_75t_L 16}
   set block [ord::get_db_block]
@@ -35,7 +36,7 @@ proc pad_hold {hold_margin setup_margin {parasitics -placement}} {
         }
         set start [get_property $path startpoint]
         set margin $hold_margin
-        if {[at_block_pin $pin]} {
+        if {[at_block_pin $pin] || [at_block_pin $start]} {
           set margin [expr {$hold_margin + $allowance}]
         } elseif {[get_property $start is_port]} {
           set margin [expr {$hold_margin + $port_allowance}]

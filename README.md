@@ -218,13 +218,6 @@ Open:
   out-of-memory killer, so its later figures are not known. The slice
   repeats: closure-8's slice equals the slice-cts-skew-1 build at every
   stage.
-- Hold padding of the top: paths into slice inputs and from input ports
-  get the allowances above, but a path launched by a slice output is
-  padded only to the top's own margin, while the ECO stage's block check
-  judges it (through the slice's `clk` pin) with the 16 ps allowance. On
-  closure-8 such paths read +28.3 ps at the top, so the check passed;
-  a build where they fall between +8 and +21 ps would fail the stage
-  rather than pad them.
 - CI's early sign-off of the top finds no slice Liberty in
   build/slice/views, since CI builds the slice only through placement, so
   the slice's paths are not judged there.
