@@ -358,6 +358,36 @@ drop 0.903% VDD and 0.783% VSS, 827.7 mW, wire 449,084 um. Scan shift of
 both levels, four-state, lanes, the scan-input proof and the design
 figures passed.
 
+Commit 6eb6cfa: top-test-1 and closure-9
+----------------------------------------
+
+top-test-1 is the top flow of commit 6eb6cfa (``make -C flow/top gds``) in
+another clone on a copy of closure-8's slice folder, at a lower priority
+beside closure-9. Its clock tree stage added 3,707 hold pads (3,292 on
+closure-8) with the port allowance, and global routing ended with no
+overflow (setup +33.6 ps at SS, hold +11.3 ps at FF after the route
+stage). The ECO stage's margins failed one check::
+
+    pass func setup at slow: 41.6 ps, at least 10.0 ps
+    pass func hold at fast: 8.8 ps, at least 5.0 ps
+    FAIL func hold at fast into block inputs (u_slice7/clk): 17.6 ps, at least 21.0 ps
+    pass func hold at fast from input ports (to u_wb_south/g_column[1].bank[255]$_DFF_P_/D): 18.5 ps, at least 13.0 ps
+
+The path runs from u_slice7's outputs to ``u_wb_north/g_column[1].bank[220]``:
+the block check judges paths that a slice launches through its clock pin,
+but the hold pads gave the allowance only to paths ending at a slice pin.
+The slice's view is as optimistic on its outputs (on closure-6, hold from
+the ``stat_*`` outputs read +35.7 ps at the top and +22.9 ps flat), so
+commit 38ae5a5 gives the allowance to paths that start at a slice too. A
+probe pad round on top-test-1's ECO database then added 34 pads, and the
+block check's worst read +24.2 ps and the port paths' +18.0 ps (on the
+pads' unrouted nets).
+
+closure-9, a clean run of 6eb6cfa, was stopped by hand in its top ECO
+stage once commit 38ae5a5 was ready; its slice stages equal closure-8's.
+Its clock tree stage's database differs from top-test-1's, made of the
+same inputs. closure-10, a clean run of 38ae5a5, was started next.
+
 Repeatability
 -------------
 

@@ -55,3 +55,5 @@ slice-cts-skew-1,837a106,smm_slice,closure-6's placed slice with the clock tree 
 closure-8,12ba775,smm_slice,make signoff from a clean checkout: slice flow and sign-off PASS (record and rebuilt groups pass; every stage equal to slice-cts-skew-1's),28.0 (SS),0,8.0 (FF),0,0,12198,4333,29326,closure_runs.rst
 closure-8,12ba775,smm_top,make signoff from a clean checkout: top flow and sign-off PASS; flat timing FAIL (hold +3.18 ps at FF from wb_in_valid[0]; skew 62.8 ps passes),16.0 (SS),0,7.1 (FF),0,0,138482,3611,30619,closure_runs.rst
 top-repeat-1,12ba775,smm_top,second top build on closure-8's slice: equal through placement; clock tree stage differs in three cell orientations; ECO stopped by the out-of-memory killer,6.8 (SS route),0,10.0 (FF route),0,0,138482,not recorded,not recorded,closure_runs.rst
+top-test-1,6eb6cfa,smm_top,top flow on a copy of closure-8's slice: ECO stage FAIL on its margins (hold from u_slice7 +17.6 ps at FF against +21 ps),33.6 (SS route),0,11.3 (FF route),0,0,138482,not recorded,not recorded,closure_runs.rst
+closure-9,6eb6cfa,smm_top,make signoff from a clean checkout: slice stages equal closure-8's; stopped by hand in the top ECO stage for commit 38ae5a5,not recorded,not recorded,not recorded,not recorded,not recorded,138482,not recorded,not recorded,closure_runs.rst

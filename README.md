@@ -36,7 +36,7 @@ hold margin on one path inside the top:
   ECO stage (that check fails on closure-8's top at +7.1 ps). The miss is
   a project row in signoff/pending.
 
-So closure is **not** done: it needs a clean run of 6eb6cfa or later.
+So closure is **not** done: it needs a clean run of 38ae5a5 or later.
 Release 1.0 waits for it.
 
 The spine has one mid station for all eight slices (design review rows
@@ -198,10 +198,13 @@ Open:
 - Closure: closure-8 (commit 12ba775) gave SIGNOFF PASS at both levels and
   met the skew through the hierarchy, but flat timing misses the +5 ps hold
   margin on one top path from `wb_in_valid[0]` (+3.18 ps in `func` at FF),
-  a project row in signoff/pending (runs/closure_runs.rst). The fix (commit
-  6eb6cfa: port paths padded and judged 8 ps above the top's margins) has
-  been tried only as a probe pad round on closure-8's final top, not in a
-  flow run; a clean closure run of 6eb6cfa or later is next.
+  a project row in signoff/pending (runs/closure_runs.rst). Commit 6eb6cfa
+  pads and judges port paths 8 ps above the top's margins; a top flow of
+  it on closure-8's slice (top-test-1) met that check (+18.5 ps against
+  +13 ps) but failed the block check on a path that a slice launches
+  (+17.6 ps against +21 ps), which commit 38ae5a5 pads too (tried as a
+  probe pad round only: +24.2 ps). No flow run of 38ae5a5 has finished; a
+  clean closure run of it is next.
 - Release 1.0 waits for a passing closure run. `signoff run
   signoff/smm_slice.toml --release` passed on closure-6's build (30
   passed, lock group included); neither level's has been run on
@@ -215,7 +218,9 @@ Open:
   figures); setup at SS after routing then read +6.8 ps against +11.2 ps.
   The step that parts was not traced (`optimize_mirroring` alone repeats
   on the same database). The second build's ECO stage was stopped by the
-  out-of-memory killer, so its later figures are not known. The slice
+  out-of-memory killer, so its later figures are not known. top-test-1
+  and closure-9, two top builds of commit 6eb6cfa on equal slices, also
+  parted in the clock tree stage. The slice
   repeats: closure-8's slice equals the slice-cts-skew-1 build at every
   stage.
 - CI's early sign-off of the top finds no slice Liberty in
