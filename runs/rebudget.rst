@@ -94,29 +94,31 @@ as a whole still misses hold by 3.1 ps at FF on one path inside the top
 (``wb_in_data[251]`` to the south writeback station), which is not a slice
 boundary.
 
-On the closure run closure-6 (commit dbd682c, flat timing of its slice and
-top databases, 345 s), worst over all ports of the instance, in ps:
+On closure-8 (commit 12ba775, flat timing of its slice and top databases,
+355 s), worst over all ports of the instance, in ps:
 
 ========  ===========  ===========  ===========  ===========  ============  ============
 Instance  func SS set  func SS hld  func FF set  func FF hld  shift SS hld  shift FF hld
 ========  ===========  ===========  ===========  ===========  ============  ============
-u_slice0  38.1         41.8         256.2        8.1          41.2          7.4
-u_slice1  36.5         43.3         255.1        9.2          42.6          8.5
-u_slice2  39.3         40.7         257.9        6.2          40.1          5.5
-u_slice3  33.1         47.1         252.8        11.7         46.4          11.1
-u_slice4  37.8         42.1         256.0        8.2          41.4          7.5
-u_slice5  36.0         43.6         254.8        9.2          42.9          8.5
-u_slice6  39.2         40.2         258.0        5.6          39.6          5.0
-u_slice7  31.9         48.0         252.2        12.1         47.3          11.4
+u_slice0  42.3         47.0         260.7        14.4         47.8          17.6
+u_slice1  40.7         48.8         259.6        15.5         50.5          18.7
+u_slice2  43.4         45.6         261.7        13.0         47.4          16.2
+u_slice3  36.9         53.0         256.5        15.3         54.8          15.3
+u_slice4  41.9         43.5         260.5        13.4         43.5          16.6
+u_slice5  40.2         49.1         259.4        15.7         50.9          18.9
+u_slice6  43.6         45.2         262.2        12.1         47.0          15.3
+u_slice7  35.5         54.4         255.7        10.7         56.1          10.7
 ========  ===========  ===========  ===========  ===========  ============  ============
 
-The shift mode's setup slack is above 7.6 ns on every instance. All eight
+The shift mode's setup slack is above 7.5 ns on every instance. All eight
 instances, the mirrored column (u_slice4 to u_slice7) included, are timed
 with the one slice constraint set, ``constraints/smm_slice_func.sdc`` and
 ``constraints/smm_slice_shift.sdc`` with ``smm_slice_common.tcl``; no
 instance has a constraint of its own. Every boundary meets setup and hold
-in both modes at SS and FF, but one misses the +5 ps closure margin for
-hold: u_slice6's ``export_*`` inputs in the shift mode at FF, at +4.96 ps
-(+5.6 ps in the func mode). The same run misses the margin on a path
-inside the top (+4.96 ps, shift, FF) and the skew target, so closure-6 is
-not the closure run (runs/closure_runs.rst).
+in both modes at SS and FF with the closure margins (+10 ps setup, +5 ps
+hold); the worst hold is +10.7 ps (u_slice7, func and shift at FF). On
+closure-6 the worst was +4.96 ps at u_slice6's ``export_*`` inputs (shift,
+FF): the top now pads paths into the slices' inputs with an allowance for
+the slice views' hold optimism (runs/closure_runs.rst, closure-8). The same
+closure-8 run misses the hold margin on one path inside the top
+(``wb_in_valid[0]``, +3.18 ps, func, FF), so it is not the closure run.
