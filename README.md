@@ -206,9 +206,9 @@ Open:
   probe pad round only: +24.2 ps). No flow run of 38ae5a5 has finished; a
   clean closure run of it is next.
 - Release 1.0 waits for a passing closure run. `signoff run
-  signoff/smm_slice.toml --release` passed on closure-6's build (30
-  passed, lock group included); neither level's has been run on
-  closure-8's build. `make handoff` stops at its flat timing step while
+  signoff/smm_slice.toml --release` passed on closure-6's and on
+  closure-8's build (30 passed, lock group included); the top's, started
+  on closure-8's build, had not finished at this commit. `make handoff` stops at its flat timing step while
   flat timing fails. doc/integration.rst still gives most figures from the
   runs before closure (slice-signoff-10, top-signoff-7, flat-timing-5),
   each naming its run.
