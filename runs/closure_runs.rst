@@ -386,7 +386,50 @@ pads' unrouted nets).
 closure-9, a clean run of 6eb6cfa, was stopped by hand in its top ECO
 stage once commit 38ae5a5 was ready; its slice stages equal closure-8's.
 Its clock tree stage's database differs from top-test-1's, made of the
-same inputs. closure-10, a clean run of 38ae5a5, was started next.
+same inputs. A clean run of 38ae5a5 was started next; the machine stopped
+in its slice flow, so it left no result, and closure-10 is the clean run
+of commit 8e90fef (the same flow scripts) started after that.
+
+Commit 38ae5a5: top-test-2
+--------------------------
+
+top-test-2 is the top flow of commit 45485ea, whose flow scripts equal
+38ae5a5's, on a copy of closure-8's slice folder, at a lower priority in
+another clone; the machine stopped it in its route stage, and it went on
+at commit 8e90fef (the same scripts) from the clock tree database it had
+written. Its clock tree stage added 3,721 hold pads, and the route stage
+ended with no overflow and no router marker (setup +32.1 ps at SS, hold
++10.7 ps at FF). The ECO stage found no hold place short of its margins,
+split seven wires for slew, and met every margin on its own extraction::
+
+    pass func setup at slow: 42.3 ps, at least 10.0 ps
+    pass func hold at fast: 10.0 ps, at least 5.0 ps
+    pass func hold at fast into block inputs (u_slice6/retire_ready): 28.5 ps, at least 21.0 ps
+    pass func hold at fast from input ports (to u_wb_south/out_valid[0]$_DFF_P_/D): 16.4 ps, at least 13.0 ps
+    pass shift hold at fast: 10.0 ps, at least 5.0 ps
+    pass shift hold at fast into block inputs (u_slice6/retire_ready): 27.0 ps, at least 21.0 ps
+    pass shift hold at fast from input ports (to u_wb_south/out_valid[0]$_DFF_P_/D): 14.9 ps, at least 13.0 ps
+    pass func register clock slew at typical (u_regs/write_data[6]$_DFFE_PP_/CLK): 28.6 ps, at most 57.0 ps
+
+Flat timing of its final top with closure-8's slice (``python3
+tests/flat_timing.py --slice-db ... --top-db ... --jobs 3``, 373 s) passed
+in both modes at both corners::
+
+    flat_timing: PASS
+    clock_skew: PASS
+
+=====  ======  =========  ========  ==========================================
+Mode   Corner  Setup WNS  Hold WNS  Skew within ``clk`` (registers and SRAMs)
+=====  ======  =========  ========  ==========================================
+func   SS      +34.5 ps   +18.4 ps  63.4 ps
+func   FF      +232.5 ps  +8.0 ps   47.8 ps
+shift  SS      +857.5 ps  +18.4 ps  63.4 ps
+shift  FF      +901.2 ps  +8.0 ps   47.8 ps
+=====  ======  =========  ========  ==========================================
+
+The worst slice boundary was u_slice6's hold in ``func`` at FF, +10.8 ps.
+top-test-2 is not a closure run: its slice is a copy, and the top does not
+repeat exactly (see "Repeatability").
 
 Repeatability
 -------------
