@@ -58,3 +58,4 @@ top-repeat-1,12ba775,smm_top,second top build on closure-8's slice: equal throug
 top-test-1,6eb6cfa,smm_top,top flow on a copy of closure-8's slice: ECO stage FAIL on its margins (hold from u_slice7 +17.6 ps at FF against +21 ps),33.6 (SS route),0,11.3 (FF route),0,0,138482,not recorded,not recorded,closure_runs.rst
 closure-9,6eb6cfa,smm_top,make signoff from a clean checkout: slice stages equal closure-8's; stopped by hand in the top ECO stage for commit 38ae5a5,not recorded,not recorded,not recorded,not recorded,not recorded,138482,not recorded,not recorded,closure_runs.rst
 top-test-2,38ae5a5,smm_top,top flow (scripts of 38ae5a5) on a copy of closure-8's slice: ECO margins pass; flat timing PASS (hold +8.0 ps at FF; skew 63.4 ps),42.3 (SS),0,10.0 (FF),0,0,138482,not recorded,not recorded,closure_runs.rst
+closure-10,8e90fef,smm_top,make signoff from a clean checkout: slice PASS; top sign-off FAIL on its record (setup +43.4 ps against the recorded +24.5 ps; within 18.9 ps); flat timing PASS (hold +8.0 ps at FF; skew 62.8 ps); every own check PASS,43.4 (SS),0,9.4 (FF),0,0,138482,3659,31412,closure_runs.rst
