@@ -431,6 +431,99 @@ The worst slice boundary was u_slice6's hold in ``func`` at FF, +10.8 ps.
 top-test-2 is not a closure run: its slice is a copy, and the top does not
 repeat exactly (see "Repeatability").
 
+closure-10, commit 8e90fef
+--------------------------
+
+One ``make signoff`` of commit 8e90fef (the flow scripts of 38ae5a5) from
+a clean checkout with an empty build folder, 3 hours 5 minutes. Summary,
+stage table and stage records are in runs/closure_10/; its placement
+pictures equal closure-8's byte for byte, since both levels' placement
+stages wrote equal outputs::
+
+    four-state         PASS                   5 s
+    lanes              PASS                  20 s
+    slice-flow         PASS                3405 s
+    slice-signoff      PASS                 670 s  SIGNOFF PASS smm_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    scan-shift-slice   PASS                  35 s
+    top-flow           PASS                5681 s
+    top-signoff        FAIL (exit 1)       1995 s  SIGNOFF FAIL smm_top (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+    scan-shift-top     PASS                 595 s
+    scan-inputs        PASS                   5 s
+    flat-timing        PASS                 455 s
+    design-figures     PASS                  10 s
+
+Every slice stage's outputs equal closure-8's, views and GDS included.
+The top equals closure-8's through placement and parts in the clock tree
+stage (see "Top repeatability"). The top's ECO stage added one hold pad
+(the routed top's extraction read +1.3 ps of hold at FF), split seven
+wires for slew and met every margin on its own extraction::
+
+    pass func setup at slow: 43.4 ps, at least 10.0 ps
+    pass func hold at fast: 9.4 ps, at least 5.0 ps
+    pass func hold at fast into block inputs (u_slice6/retire_ready): 28.2 ps, at least 21.0 ps
+    pass func hold at fast from input ports (to u_wb_south/g_column[1].bank[255]$_DFF_P_/D): 25.3 ps, at least 13.0 ps
+    pass shift hold at fast: 9.4 ps, at least 5.0 ps
+    pass shift hold at fast into block inputs (u_slice6/retire_ready): 25.6 ps, at least 21.0 ps
+    pass shift hold at fast from input ports (to u_raster_port/skid_data[54]$_DFFE_PP_/D): 23.5 ps, at least 13.0 ps
+    pass func register clock slew at typical (u_wb_north/g_column[1].bank[220]$_DFF_P_/CLK): 25.9 ps, at most 57.0 ps
+
+The top's sign-off failed one item of its record group, which compares
+the main figures with runs/signoff.csv within 2% (of the period for a
+slack)::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail setup_slack_ns: 0.043432, recorded as 0.024462 (within 0.0189)
+
+Setup at SS came out 19.0 ps better than the recorded +24.5 ps (from a
+top built before commits 12ba775 to 38ae5a5 changed the hold pads); every
+other check of the top passed, and every own check passed. Flat timing
+closed in both modes at both corners with the closure margins, the
+worst hold being the slice's own (+8.0 ps at FF, as at sign-off)::
+
+    flat_timing: PASS
+    clock_skew: PASS
+
+=====  ======  =========  ========  ==========================================
+Mode   Corner  Setup WNS  Hold WNS  Skew within ``clk`` (registers and SRAMs)
+=====  ======  =========  ========  ==========================================
+func   SS      +35.4 ps   +18.4 ps  62.8 ps
+func   FF      +225.6 ps  +8.0 ps   47.5 ps
+shift  SS      +862.5 ps  +18.4 ps  62.8 ps
+shift  FF      +903.6 ps  +8.0 ps   47.5 ps
+=====  ======  =========  ========  ==========================================
+
+aclk registers against their ``clk`` partners: 39.0 ps at SS, 26.4 ps at
+FF. Worst boundary slack of each instance, flat, in ps:
+
+========  =======  =======  =======  =======  ========  ========
+Instance  func SS  func SS  func FF  func FF  shift SS  shift FF
+          setup    hold     setup    hold     hold      hold
+========  =======  =======  =======  =======  ========  ========
+u_slice0  42.2     46.6     259.9    15.0     47.4      17.4
+u_slice1  40.8     48.0     259.1    15.7     48.9      18.1
+u_slice2  43.3     45.0     262.4    12.0     45.8      14.4
+u_slice3  36.9     52.4     256.9    18.2     53.2      20.6
+u_slice4  41.8     46.9     259.7    14.0     47.7      16.4
+u_slice5  40.1     48.7     258.6    16.2     49.5      18.7
+u_slice6  43.6     44.5     263.1    10.6     45.3      13.1
+u_slice7  35.4     53.8     256.1    10.7     54.6      10.7
+========  =======  =======  =======  =======  ========  ========
+
+Sign-off figures: slice as closure-8 (setup +28.0 ps at SS, hold +8.0 ps
+at FF, register clock skew 54.0 ps, clock slew 25.7 ps at TT, static
+drop 0.402% VDD and 0.433% VSS, 101.0 mW); top setup +43.4 ps at SS, hold
++9.4 ps at FF and +27.7 ps at SS, register clock skew 45.5 ps, port skew
+30.8 ps, clock slew 25.9 ps at TT, static drop 0.903% VDD and 0.783% VSS,
+827.8 mW, wire 451,453 um, 31,412 placed cells of its own.
+
+The record's setup figure moves with the top's build: +16.0 ps on
+closure-8, +42.3 ps on top-test-2 (ECO stage), +43.4 ps here. Its cause
+is the top's clock tree stage, which did not repeat (see "Top
+repeatability"). The top's slack figures in runs/signoff.csv were renewed
+from closure-10's build (``signoff run signoff/smm_top.toml --only slack
+--record``), and the mirroring step of the top was made to repeat; a
+clean run of both is next.
+
 Repeatability
 -------------
 
@@ -486,6 +579,50 @@ build, hold at FF +10.1 and +10.0 ps, 169,560 and 169,558 instances. The
 second build's ECO stage was then stopped by the kernel's out-of-memory
 killer (18.4 GB resident) while other runs shared the machine, so its
 later stages are not known.
+
+Top repeatability
+-----------------
+
+The part of the top's clock tree stage that differs was found with a copy
+of cts.tcl that writes, after each of its 13 steps, every cell's name,
+type, place, orientation and placement status and every net's pins (a
+scratch script, not committed). Two sessions of it ran at once from
+closure-8's placed top, at 2 threads each, in scratch folders. Their
+snapshots were equal after every step up to the last legalization, and
+parted at ``optimize_mirroring``: 15,904 cells flipped in one session and
+15,902 in the other, where ``hold_pad18852`` and
+``u_distributor/alloc_data[11]`` stayed unflipped; the wire length after
+it read 436,089.1 against 436,088.8 um. The two databases then written list their cells
+and nets with equal ids in equal order. The reading above, that the
+difference comes from an earlier step, was wrong: the ten repeats of
+``optimize_mirroring`` were each in a fresh session on a database read
+from disk.
+
+In the OpenROAD source of the version whose messages this one prints
+(dpl's OptimizeMirroring, read in a public copy, not in the installed
+build), the mirroring step keeps its nets in a hash table keyed by their
+address in memory and sorts them by wire length with a sort that does not
+keep the order of equals. Nets of equal length are then taken in an order
+that follows where the session allocated them, and the greedy flips
+follow that order.
+
+The top's place and clock tree stages now flip cells with a step of the
+project's own (``mirror_cells`` in flow/common/mirror.tcl): the same rule,
+with nets of equal length taken by database id. Tried on closure-8's
+build:
+
+- the place stage with it wrote a ``4_place.odb`` byte for byte equal to
+  closure-8's (13,390 cells flipped, as ``optimize_mirroring`` did);
+- on closure-8's clock tree database with every flipped cell set back, it
+  flipped the same 15,904 cells as ``optimize_mirroring`` in a fresh
+  session, in 3 s against 0.3 s;
+- two clock tree stages with it, from closure-8's placed top, at 2 threads
+  each and at the same time, wrote byte-equal databases, where the two
+  sessions with ``optimize_mirroring`` above did not.
+
+No route stage has run on it yet. The slice's place and clock tree stages
+still call ``optimize_mirroring``; every slice build compared so far
+repeated (table above), but the same order hazard stands there.
 
 Flat timing's margin verdict on a bad input
 -------------------------------------------

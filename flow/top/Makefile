@@ -103,7 +103,7 @@ global: grid
 
 place: global
 	$(STAGE) 4_place --after 4_1_global --outputs 4_place.odb 4_place.v scan_chains.txt smm_top.png \
-		--inputs place.tcl supplies.tcl $(FLOW)/common/scan.tcl $(COMMON) $(CONSTRAINTS) -- \
+		--inputs place.tcl supplies.tcl $(FLOW)/common/scan.tcl $(FLOW)/common/mirror.tcl $(COMMON) $(CONSTRAINTS) -- \
 		$(OPENROAD) place.tcl
 
 clean:
@@ -125,7 +125,7 @@ CORNERS := corners.tcl $(FLOW)/common/corners.tcl $(FLOW)/common/hold.tcl
 
 cts: place
 	$(STAGE) 5_cts --after 4_place --outputs 5_cts.odb \
-		--inputs cts.tcl supplies.tcl $(CORNERS) $(COMMON) $(CONSTRAINTS) -- \
+		--inputs cts.tcl supplies.tcl $(FLOW)/common/mirror.tcl $(CORNERS) $(COMMON) $(CONSTRAINTS) -- \
 		$(OPENROAD) cts.tcl
 
 route: cts

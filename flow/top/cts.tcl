@@ -1,6 +1,7 @@
 source ../common/open.tcl
 source corners.tcl
 source supplies.tcl
+source ../common/mirror.tcl
 set build $::env(TOP_BUILD)
 read_repair_corners $build 4_place
 set block [ord::get_db_block]
@@ -555,7 +556,7 @@ hold_pads_fixed 1
 repair_timing -setup -repair_tns 100 -max_buffer_percent 40 -skip_buffer_removal
 hold_pads_fixed 0
 detailed_placement
-optimize_mirroring
+mirror_cells $block
 check_placement
 global_connect
 check_supplies $block

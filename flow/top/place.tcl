@@ -1,5 +1,6 @@
 source ../common/open.tcl
 source ../common/scan.tcl
+source ../common/mirror.tcl
 source supplies.tcl
 set build $::env(TOP_BUILD)
 read_stage $build 4_1_global
@@ -175,7 +176,7 @@ foreach bterm [$block getBTerms] {
 estimate_parasitics -placement
 repair_design
 detailed_placement
-optimize_mirroring
+mirror_cells $block
 check_placement
 global_connect
 check_supplies $block
