@@ -17,34 +17,39 @@ AXI4-Lite register block, counters and the ends of the writeback bus.
 
 ## Status
 
-**closure-8**, one `make signoff` of commit 12ba775 from a clean checkout
-with an empty build folder (2 h 53 min; runs/closure_runs.rst, with its
-summary, stage table and stage records in runs/closure_8/), gave **SIGNOFF
-PASS at both levels** with no tool row pending: the slice with its record
-and rebuilt groups passing (the committed slice views are this run's), the
-top with its record group passing. Every own script passed except flat
-timing, which met the skew (62.8 ps at SS, against 102.1 ps on closure-6)
-and every slice boundary in both modes at SS and FF, and missed the +5 ps
-hold margin on one path inside the top:
+**closure-10**, one `make signoff` of commit 8e90fef from a clean checkout
+with an empty build folder (3 h 5 min; runs/closure_runs.rst, with its
+summary, stage table and stage records in runs/closure_10/), passed every
+own script, flat timing included, and **SIGNOFF PASS for the slice**; the
+top's sign-off failed one item of its record group and passed the other
+28 groups:
 
-- `wb_in_valid[0]` to `u_wb_south/out_valid[0]`, +3.18 ps in `func` at
-  FF (+7.07 ps at the top alone). An input port's budget counts from the
-  register nearest the mean clock arrival, and the top alone leaves the
-  slices' registers out of that mean, so it picked a reference register
-  4.6 ps later than flat timing did. Commit 6eb6cfa pads every path from
-  an input port 8 ps above the top's margins and judges it in the top's
-  ECO stage (that check fails on closure-8's top at +7.1 ps). The miss is
-  a project row in signoff/pending.
+- Flat timing closes both modes at SS and FF with the closure margins:
+  setup +35.4 ps, hold +8.0 ps (the slice's own path), skew within `clk`
+  62.8 ps at SS and 47.5 ps at FF, every boundary of all eight slice
+  instances met on the one slice constraint set (worst +10.6 ps, u_slice6
+  hold at FF).
+- The top's record: setup at SS came out +43.4 ps against the +24.5 ps
+  that runs/signoff.csv held from a build before the hold-pad changes,
+  19.0 ps apart where 2% of the period (18.9 ps) is allowed. The top's
+  setup figure moved from build to build (+16.0 ps on closure-8, +42.3 ps
+  at top-test-2's ECO stage, +43.4 ps here), since the top's clock tree
+  stage did not repeat. The cause is found: `optimize_mirroring` takes nets
+  of equal length in an order set by their memory addresses. Commit
+  3bbcf81 puts a mirroring step of the project's own in its place, which
+  repeated the stage byte for byte in two sessions, and the top's slack
+  figures in the record were renewed from closure-10's build.
 
-So closure is **not** done: it needs a clean run of 38ae5a5 or later.
-Release 1.0 waits for it.
+So closure is **not** done: it needs a clean run of 3bbcf81 or later that
+signs off both levels. closure-11, of commit 3bbcf81, was running at this
+commit. Release 1.0 waits for it. signoff/pending is empty.
 
 The spine has one mid station for all eight slices (design review rows
 14 and 15), which took the top's global route from an overflow of 37,376
 to none. The RTL is frozen at commit 6db757c (runs/rtl_freeze.rst): every miss
 that remains is in the layout flow or the slice's constraints.
 
-The table's figures come from closure-8 (commit 12ba775) unless a row
+The table's figures come from closure-10 (commit 8e90fef) unless a row
 names another run.
 
 | Target | Limit | Measured | Run, commit |
@@ -53,27 +58,27 @@ names another run.
 | Export to depth-test port, row at the head | at most 8 cycles | 7 (8 at two quad lanes) | slice-signoff-4, 8941156; `make lanes`, 650e907 |
 | Coverage, lines and branches | at least 90% | 100%, 100% | slice-signoff-5, 9771b71 |
 | Mutants caught | 26 of 30, 14 of 20 in control | all, at both levels (6 of the slice's drawn set aside by the tool's rules) | slice-signoff-5, top-signoff-4 |
-| Slice setup at SS, routed, func | slack not negative | +28.0 ps | closure-8, 12ba775 |
-| Slice hold, routed | slack not negative | +8.0 ps at FF, +14.4 ps at SS | closure-8, 12ba775 |
-| Slice slew | 0.32 ns | no pin over; worst 0.2877 ns at SS | closure-8, 12ba775 |
-| Slice static IR drop | 1.0% | 0.402% VDD, 0.433% VSS | closure-8, 12ba775 |
-| Slice port skew, clock slew at TT | 47 ps; 60 ps | 21.7 ps (28.4 ps at SS); 25.7 ps | closure-8, 12ba775 |
-| Slice register clock skew | none of its own (100 ps through the hierarchy) | 54.0 ps at SS (94.7 ps on closure-6) | closure-8, 12ba775 |
-| Slice DRC, LVS | clean | clean | closure-8, 12ba775 |
-| Top setup at SS, routed, func | slack not negative | +16.0 ps (sign-off), +19.2 ps flat | closure-8, 12ba775 |
-| Top hold, routed | slack not negative | +7.1 ps at FF (sign-off); flat +3.18 ps func, +6.4 ps shift at FF (margin +5 ps: miss) | closure-8, 12ba775 |
-| Top static IR drop | 2.0% | 0.903% VDD, 0.783% VSS | closure-8, 12ba775 |
-| Top slew | 0.32 ns | no pin over; worst 0.2833 ns at SS | closure-8, 12ba775 |
-| Top global route overflow, router markers | none | 0; 0 after route and after the ECO | closure-8, 12ba775 |
-| Flat timing, both modes, SS and FF | closure margins: setup +10 ps, hold +5 ps | setup +19.2 ps; hold +3.18 ps func (miss), +6.4 ps shift; every slice boundary met, worst u_slice7 +10.7 ps at FF | closure-8, 12ba775 |
-| Skew through the hierarchy | 100 ps | 62.8 ps at SS within clk, 47.0 ps at FF; 31.0 ps aclk to its clk partners | closure-8, 12ba775 |
-| Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass | closure-8, 12ba775 |
-| Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 54.0% placed, 60.9% final (tests/design_figures.py) | closure-8, 12ba775 |
-| Top die | about 188 x 710 um | 192.9 x 723.3 um (139,541 um2) | closure-8, 12ba775 |
+| Slice setup at SS, routed, func | slack not negative | +28.0 ps | closure-10, 8e90fef (equal to closure-8) |
+| Slice hold, routed | slack not negative | +8.0 ps at FF, +14.4 ps at SS | closure-10, 8e90fef |
+| Slice slew | 0.32 ns | no pin over; worst 0.2877 ns at SS | closure-10, 8e90fef |
+| Slice static IR drop | 1.0% | 0.402% VDD, 0.433% VSS | closure-10, 8e90fef |
+| Slice port skew, clock slew at TT | 47 ps; 60 ps | 28.4 ps at SS; 25.7 ps | closure-10, 8e90fef |
+| Slice register clock skew | none of its own (100 ps through the hierarchy) | 54.0 ps at SS (94.7 ps on closure-6) | closure-10, 8e90fef |
+| Slice DRC, LVS | clean | clean | closure-10, 8e90fef |
+| Top setup at SS, routed, func | slack not negative | +43.4 ps (sign-off), +35.4 ps flat | closure-10, 8e90fef |
+| Top hold, routed | slack not negative | +9.4 ps at FF (sign-off); flat +8.0 ps at FF in both modes | closure-10, 8e90fef |
+| Top static IR drop | 2.0% | 0.903% VDD, 0.783% VSS | closure-10, 8e90fef |
+| Top slew | 0.32 ns | no pin over; worst 0.2889 ns at SS | closure-10, 8e90fef |
+| Top global route overflow, router markers | none | 0; 0 after route and after the ECO | closure-10, 8e90fef |
+| Flat timing, both modes, SS and FF | closure margins: setup +10 ps, hold +5 ps | setup +35.4 ps; hold +8.0 ps in both modes; every slice boundary met, worst u_slice6 +10.6 ps at FF | closure-10, 8e90fef |
+| Skew through the hierarchy | 100 ps | 62.8 ps at SS within clk, 47.5 ps at FF; 39.0 ps aclk to its clk partners | closure-10, 8e90fef |
+| Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass | closure-10, 8e90fef |
+| Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 54.0% placed, 60.9% final (tests/design_figures.py) | closure-10, 8e90fef |
+| Top die | about 188 x 710 um | 192.9 x 723.3 um (139,541 um2) | closure-10, 8e90fef |
 
-tests/design_figures.py on closure-8's databases: SLVT is 8.7% of the
-slice's 29,326 cells, 6.7% of the top's own 30,619 and 8.4% of the whole
-(265,227 cells with fill and taps).
+tests/design_figures.py on closure-10's databases: SLVT is 8.7% of the
+slice's 29,326 cells, 6.5% of the top's own 31,412 and 8.4% of the whole
+(266,020 cells with fill and taps).
 
 Every figure that involves the SRAM rests on its typical-only Liberty
 view, so all timing and power figures are estimates.
@@ -193,36 +198,37 @@ Closed:
 - Flat timing's margin verdict is seen to fail between zero and the
   margin on real builds: closure-6 at +4.96 ps and closure-8 at +3.18 ps
   of hold, each under +5 ps.
+- Flat timing closes (closure-10, commit 8e90fef): setup +35.4 ps and
+  hold +8.0 ps in both modes at SS and FF, skew within `clk` 62.8 ps,
+  every slice boundary met. The top pads paths from its input ports 8 ps
+  above its margins (commit 6eb6cfa) and paths launched by a slice 16 ps
+  above them (commit 38ae5a5); the miss of closure-8 from `wb_in_valid[0]`
+  is gone (top-test-2 and closure-10).
+- Top repeatability: the clock tree stage parted between builds at
+  `optimize_mirroring`, which orders nets of equal length by memory
+  address; the top's place and clock tree stages use the project's own
+  step with ties by net id (commit 3bbcf81; runs/closure_runs.rst).
 
 Open:
-- Closure: closure-8 (commit 12ba775) gave SIGNOFF PASS at both levels and
-  met the skew through the hierarchy, but flat timing misses the +5 ps hold
-  margin on one top path from `wb_in_valid[0]` (+3.18 ps in `func` at FF),
-  a project row in signoff/pending (runs/closure_runs.rst). Commit 6eb6cfa
-  pads and judges port paths 8 ps above the top's margins; a top flow of
-  it on closure-8's slice (top-test-1) met that check (+18.5 ps against
-  +13 ps) but failed the block check on a path that a slice launches
-  (+17.6 ps against +21 ps), which commit 38ae5a5 pads too (tried as a
-  probe pad round only: +24.2 ps). No flow run of 38ae5a5 has finished; a
-  clean closure run of it is next.
+- Closure: closure-10 (commit 8e90fef) passed every own script and flat
+  timing and signed off the slice, but the top's sign-off failed its
+  record group on setup (+43.4 ps against the recorded +24.5 ps, 0.1 ps
+  beyond the 2% allowed). The record's top slack figures are renewed from
+  closure-10's build, and commit 3bbcf81 makes the top's mirroring repeat;
+  closure-11, a clean run of 3bbcf81, was running at this commit, and its
+  result is not recorded here.
 - Release 1.0 waits for a passing closure run. `signoff run
   signoff/smm_slice.toml --release` passed on closure-6's and on
-  closure-8's build (30 passed, lock group included); the top's, started
-  on closure-8's build, had not finished at this commit. `make handoff` stops at its flat timing step while
-  flat timing fails. doc/integration.rst still gives most figures from the
-  runs before closure (slice-signoff-10, top-signoff-7, flat-timing-5),
-  each naming its run.
-- The top does not repeat exactly: a second top build of commit 12ba775
-  on closure-8's slice equalled closure-8's through placement, and its
-  clock tree stage gave three cells other orientations (equal stage
-  figures); setup at SS after routing then read +6.8 ps against +11.2 ps.
-  The step that parts was not traced (`optimize_mirroring` alone repeats
-  on the same database). The second build's ECO stage was stopped by the
-  out-of-memory killer, so its later figures are not known. top-test-1
-  and closure-9, two top builds of commit 6eb6cfa on equal slices, also
-  parted in the clock tree stage. The slice
-  repeats: closure-8's slice equals the slice-cts-skew-1 build at every
-  stage.
+  closure-8's build (30 passed, lock group included); the top's in
+  release mode and `make handoff` were running on closure-10's build at
+  this commit. doc/integration.rst and runs/rebudget.rst take their
+  figures from closure-8.
+- The top's route stage and later have not yet run with the project's own
+  mirroring step (commit 3bbcf81); its place stage wrote closure-8's
+  database again and two clock tree stages with it were byte-equal
+  (runs/closure_runs.rst, "Top repeatability"). The slice's stages still
+  call `optimize_mirroring`, which has the same order hazard; every slice
+  build compared so far repeated.
 - CI's early sign-off of the top finds no slice Liberty in
   build/slice/views, since CI builds the slice only through placement, so
   the slice's paths are not judged there.
@@ -250,7 +256,7 @@ top's function checks 373 s, the slice's 101 s, each early sign-off under
 90 s.
 
 Other targets: `make signoff` (every level to GDS, both sign-offs and
-every own check, outside CI; 2 h 53 min for closure-8), `make handoff` (the
+every own check, outside CI; 3 h 5 min for closure-10), `make handoff` (the
 hand-off views in build/handoff/), `make vectors` (test vectors from the reference model),
 `make model` (Murphi models, outside CI), `make place-slice`,
 `make place-top`, `make scan-inputs` (the proof of the functional-mode
