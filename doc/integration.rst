@@ -11,17 +11,18 @@ ports. Their widths and cycle-level behaviour are given in Jejunum-SMM
 interface, and the floorplan, clocking and budgets in Jejunum-SMM
 specification.
 
-Both levels are signed off with the installed ``signoff`` command. Flat
-timing of both levels meets the skew limit and every slice boundary in
-both modes at SS and FF, but misses the +5 ps closure hold margin on one
-path inside the top (see Timing at hand-off), so this note describes a
-build that is not yet released. The figures in this note come from the
+Both levels are checked with the installed ``signoff`` command. In the
+run below the slice signs off, flat timing of both levels meets every
+closure margin, the skew limit and every slice boundary in both modes at
+SS and FF, and the top passes every sign-off group but its record (a
+comparison with the figures of an earlier build), so this note describes
+a build that is not yet released. The figures in this note come from the
 runs below, and each figure is given once, in a table that names its run.
 
 ==================  ==========================================================
 Run                 Build
 ==================  ==========================================================
-closure-8           one ``make signoff`` of commit 12ba775 from a clean
+closure-10          one ``make signoff`` of commit 8e90fef from a clean
                     checkout: both levels to GDS, the sign-off of each, flat
                     timing of both levels and scan shift through every chain
 top-route-6         an earlier top build with the same power grid scripts,
@@ -166,8 +167,8 @@ Pins
 =============  ======================  ================
 Level          Outline                 Run
 =============  ======================  ================
-``smm_slice``  76.464 x 166.32 um      closure-8
-``smm_top``    192.928 x 723.28 um     closure-8
+``smm_slice``  76.464 x 166.32 um      closure-10
+``smm_top``    192.928 x 723.28 um     closure-10
 =============  ======================  ================
 
 Slice pins are named for the slice as drawn. The mirrored column swaps west
@@ -300,48 +301,48 @@ figures below give it from the ports.
      - 278.9 ps
      - 167.5 ps
      -
-     - closure-8
+     - closure-10
    * - ``clk`` port to the eight slice ``clk`` pins
-     - 452.9 to 460.5 ps
-     - 284.8 to 290.9 ps
+     - 455.4 to 462.5 ps
+     - 287.8 to 293.8 ps
      -
-     - closure-8
+     - closure-10
    * - Mean arrival at the top's ``clk`` registers less that at the slices'
        registers (slice pins plus insertion delay)
-     - +5.3 ps
-     - -2.0 ps
+     - +2.9 ps
+     - -3.3 ps
      -
-     - closure-8
+     - closure-10
    * - ``clk`` port to every ``clk`` register and SRAM clock pin
-     - 711.6 to 774.4 ps
-     - 435.5 to 482.4 ps
+     - 714.1 to 776.9 ps
+     - 438.4 to 485.9 ps
      -
-     - closure-8
+     - closure-10
    * - ``aclk`` port to every ``aclk`` register
-     - 731.0 to 736.0 ps
-     - 452.9 to 457.5 ps
+     - 726.2 to 731.5 ps
+     - 449.3 to 454.2 ps
      -
-     - closure-8
+     - closure-10
    * - Skew through the hierarchy, ``clk`` registers and SRAMs
      - 62.8 ps
-     - 47.0 ps
+     - 47.5 ps
      - 100 ps
-     - closure-8
+     - closure-10
    * - Skew of the ``aclk`` registers and their ``clk`` partners
-     - 31.0 ps
-     - 23.3 ps
+     - 39.0 ps
+     - 26.4 ps
      - 100 ps
-     - closure-8
+     - closure-10
    * - Slice port registers against their mean (21.7 ps at TT)
      - 28.4 ps
      -
      - 47.15 ps
-     - closure-8
+     - closure-10
    * - Top port registers against their mean
-     - 22.6 ps
+     - 30.8 ps
      -
      - 47.15 ps
-     - closure-8
+     - closure-10
 
 Resets
 ------
@@ -405,19 +406,19 @@ pads, in the bumps and the package, is outside that limit.
    * - Slice static drop, VDD and VSS
      - 0.402%, 0.433%
      - 1.0%
-     - closure-8
+     - closure-10
    * - Top static drop, VDD and VSS
      - 0.903%, 0.783%
      - 2.0%
-     - closure-8
+     - closure-10
    * - Slice power, workload at TT
      - 101.0 mW
      -
-     - closure-8
+     - closure-10
    * - Block power, workload at TT, each slice counted at the slice figure
-     - 827.7 mW
+     - 827.8 mW
      -
-     - closure-8
+     - closure-10
    * - Bump pads
      - 90 VDD, 72 VSS
      -
@@ -425,7 +426,7 @@ pads, in the bumps and the package, is outside that limit.
    * - Feed points
      - 1,620 VDD, 1,152 VSS
      -
-     - closure-8
+     - closure-10
 
 Scan
 ----
@@ -457,13 +458,13 @@ Both clocks shift at the ``shift`` mode's period of 10 ns (100 MHz).
      - 4
      - 1,342, 1,342, 1,342, 1,341
      - 5,367
-     - closure-8
+     - closure-10
    * - smm_top
      - 9
      - 6,261, 5,731, 5,683, 5,636, 6,008, 5,701, 5,696, 6,156 (chains 0
        to 7, each with its slice), 167 (chain 8)
      - 47,039
-     - closure-8
+     - closure-10
 
 One load of the longest chain takes 6,261 shift cycles, 62.6 us at 10 ns.
 
@@ -485,26 +486,29 @@ the slice's own parasitics.
    * - ``smm_slice`` alone, both modes at SS, TT and FF
      - +28.0 ps (``wb_in_valid`` to the writeback station's clock gate)
      - +8.0 ps at FF (a scan path inside ``u_retire``)
-     - closure-8
+     - closure-10
    * - ``smm_top`` on the slice views, both modes at SS, TT and FF
-     - +16.0 ps (``wb_in_valid[1]`` to a south station clock gate)
-     - +7.1 ps at FF (``wb_in_valid[0]`` to ``u_wb_south/out_valid[0]``)
-     - closure-8
+     - +43.4 ps (``raster_data[2]`` to ``u_raster_port/head_data[2]``)
+     - +9.4 ps at FF (a scan path inside ``u_counters``)
+     - closure-10
    * - Both levels flat, both modes at SS and FF
-     - +19.2 ps (``func``, the same path as the top's)
-     - +3.18 ps at FF (``wb_in_valid[0]`` to ``u_wb_south/out_valid[0]``),
-       under the +5 ps closure margin
-     - closure-8
+     - +35.4 ps (``func``, ``retire7_ready`` to a clock gate in
+       ``u_slice7/u_retire``)
+     - +8.0 ps at FF (a path inside ``u_slice0/u_retire``, the slice's
+       own worst)
+     - closure-10
    * - Writeback inputs of the eight instances, flat
      -
-     - +62.6 ps or more, at FF
-     - closure-8
+     - +61.1 ps or more, at FF
+     - closure-10
 
-The two hold figures of the top's path from ``wb_in_valid[0]`` differ
-because an input port's budget counts from the register nearest the mean
-clock arrival: the top alone takes that mean over its own registers and
-flat timing over all of them, slices included, so the two pick other
-reference registers (4.6 ps apart at FF in closure-8).
+An input port's budget counts from the register nearest the mean clock
+arrival. The top alone takes that mean over its own registers and flat
+timing over all of them, slices included, so the two can pick other
+reference registers: on closure-8, hold from ``wb_in_valid[0]`` read
++7.07 ps at the top alone and +3.18 ps flat, 4.6 ps of it from the
+reference. The top's flow therefore pads paths from its input ports 8 ps
+above its own margins.
 
 The slice's Liberty views read hold at the slice's inputs better than flat
 timing does: on closure-6's top, hold into the export and retire inputs of
@@ -516,20 +520,20 @@ reason. Chip timing that reads the top's Liberty view should expect the
 same kind of difference at the top's inputs; it has not been measured.
 
 Worst boundary slack of each instance over both modes and both corners, in
-closure-8. For every instance the worst setup is in the ``func`` mode at
+closure-10. For every instance the worst setup is in the ``func`` mode at
 SS through ``retire_ready``, and the worst hold in the ``func`` mode at FF.
 
 ==========  ===========  ===========  ==========================
 Instance    Setup        Hold         Hold, through
 ==========  ===========  ===========  ==========================
-u_slice0    +42.3 ps     +14.4 ps     ``retire_ready``
-u_slice1    +40.7 ps     +15.5 ps     ``export_*``
-u_slice2    +43.4 ps     +13.0 ps     ``export_*``
-u_slice3    +36.9 ps     +15.3 ps     ``wb_out_*``
-u_slice4    +41.9 ps     +13.4 ps     ``export_*``
-u_slice5    +40.2 ps     +15.7 ps     ``retire_ready``
-u_slice6    +43.6 ps     +12.1 ps     ``export_*``
-u_slice7    +35.5 ps     +10.7 ps     ``wb_out_*``
+u_slice0    +42.2 ps     +15.0 ps     ``retire_ready``
+u_slice1    +40.8 ps     +15.7 ps     ``export_*``
+u_slice2    +43.3 ps     +12.0 ps     ``export_*``, ``retire_ready``
+u_slice3    +36.9 ps     +18.2 ps     ``retire_ready``
+u_slice4    +41.8 ps     +14.0 ps     ``export_*``
+u_slice5    +40.1 ps     +16.2 ps     ``retire_ready``
+u_slice6    +43.6 ps     +10.6 ps     ``export_*``
+u_slice7    +35.4 ps     +10.7 ps     ``wb_out_*``
 ==========  ===========  ===========  ==========================
 
 The flat report is written by ``tests/flat_timing.py`` (``make
@@ -589,45 +593,45 @@ What was not run
        of each GDS to the cells' pins and extracted no device. At the top
        the trace stops at the slice pins, and the slice's own run traced
        inside the slice.
-     - closure-8
+     - closure-10
    * - Antenna
      - The kit has no antenna rules, so neither level was checked.
-     - closure-8
+     - closure-10
    * - DRC
      - The deck ran on 36 of the slice's 136 windows and on 292 of the
        top's 1,460. Markers in rules that stock blocks also break were not
-       judged (17,101 in 13 rules on the slice, 554,387 in 17 rules on the
+       judged (17,101 in 13 rules on the slice, 553,943 in 17 rules on the
        top).
-     - closure-8
+     - closure-10
    * - Parasitics
      - One extraction rule set serves SS, TT and FF.
      - every run
    * - Equivalence
      - Compared with ``scan_en`` at 0 only. The scan outputs were not
        compared.
-     - closure-8
+     - closure-10
    * - Clock crossings
      - The ``shift`` mode was not searched. At the top, ``clk`` and
        ``aclk`` are declared related and left to timing.
-     - closure-8
+     - closure-10
    * - Power and IR drop
      - The activity comes from a simulation without cell delays, so glitch
        power is left out. The drop is static only.
-     - closure-8
+     - closure-10
    * - Fanout
      - Neither the Liberty views nor the constraints limit fanout.
-     - closure-8
+     - closure-10
    * - Non-default rules
      - Nets with a non-default rule, such as the top's double-spaced clock
        trunk, were held to the LEF spacing and not to their rule.
-     - closure-8
+     - closure-10
    * - Flat timing
      - SS and FF only. TT is timed by each level's sign-off.
-     - closure-8
+     - closure-10
    * - Scan
      - Shift simulation through every chain. No test patterns were
        generated or simulated.
-     - closure-8
+     - closure-10
    * - Top views
      - No run in the project reads the top's LEF and Liberty views, so they
        have not been compared with flat timing.

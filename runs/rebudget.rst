@@ -94,20 +94,20 @@ as a whole still misses hold by 3.1 ps at FF on one path inside the top
 (``wb_in_data[251]`` to the south writeback station), which is not a slice
 boundary.
 
-On closure-8 (commit 12ba775, flat timing of its slice and top databases,
-355 s), worst over all ports of the instance, in ps:
+On closure-10 (commit 8e90fef, flat timing of its slice and top
+databases, 455 s), worst over all ports of the instance, in ps:
 
 ========  ===========  ===========  ===========  ===========  ============  ============
 Instance  func SS set  func SS hld  func FF set  func FF hld  shift SS hld  shift FF hld
 ========  ===========  ===========  ===========  ===========  ============  ============
-u_slice0  42.3         47.0         260.7        14.4         47.8          17.6
-u_slice1  40.7         48.8         259.6        15.5         50.5          18.7
-u_slice2  43.4         45.6         261.7        13.0         47.4          16.2
-u_slice3  36.9         53.0         256.5        15.3         54.8          15.3
-u_slice4  41.9         43.5         260.5        13.4         43.5          16.6
-u_slice5  40.2         49.1         259.4        15.7         50.9          18.9
-u_slice6  43.6         45.2         262.2        12.1         47.0          15.3
-u_slice7  35.5         54.4         255.7        10.7         56.1          10.7
+u_slice0  42.2         46.6         259.9        15.0         47.4          17.4
+u_slice1  40.8         48.0         259.1        15.7         48.9          18.1
+u_slice2  43.3         45.0         262.4        12.0         45.8          14.4
+u_slice3  36.9         52.4         256.9        18.2         53.2          20.6
+u_slice4  41.8         46.9         259.7        14.0         47.7          16.4
+u_slice5  40.1         48.7         258.6        16.2         49.5          18.7
+u_slice6  43.6         44.5         263.1        10.6         45.3          13.1
+u_slice7  35.4         53.8         256.1        10.7         54.6          10.7
 ========  ===========  ===========  ===========  ===========  ============  ============
 
 The shift mode's setup slack is above 7.5 ns on every instance. All eight
@@ -116,9 +116,11 @@ with the one slice constraint set, ``constraints/smm_slice_func.sdc`` and
 ``constraints/smm_slice_shift.sdc`` with ``smm_slice_common.tcl``; no
 instance has a constraint of its own. Every boundary meets setup and hold
 in both modes at SS and FF with the closure margins (+10 ps setup, +5 ps
-hold); the worst hold is +10.7 ps (u_slice7, func and shift at FF). On
+hold); the worst hold is +10.6 ps (u_slice6, ``export_*``, func at FF). On
 closure-6 the worst was +4.96 ps at u_slice6's ``export_*`` inputs (shift,
 FF): the top now pads paths into the slices' inputs with an allowance for
-the slice views' hold optimism (runs/closure_runs.rst, closure-8). The same
-closure-8 run misses the hold margin on one path inside the top
-(``wb_in_valid[0]``, +3.18 ps, func, FF), so it is not the closure run.
+the slice views' hold optimism (runs/closure_runs.rst, closure-8), and on
+closure-8 the worst was +10.7 ps (its table is in the same record). Flat
+timing of closure-10 as a whole meets every closure margin; its top's
+sign-off failed only its record group (runs/closure_runs.rst,
+closure-10), so it is not yet the closure run.
