@@ -10,6 +10,8 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "flow" / "common"))
+from stage import output_digest  # noqa: E402  the digest that stage records hold
 BUILD = ROOT / "build"
 OUT = BUILD / "handoff"
 CORNERS = ("slow", "typical", "fast")
@@ -50,7 +52,8 @@ def stage_run(level, stage, source):
         name = str(source.relative_to(folder))
         if record.get("key") != key:
             raise Failure(f"{shown(record_file)} is of another run than {shown(key_file)}")
-        if record["outputs"].get(name) != digest(source):
+        # a record digests a SPEF or GDS without its time stamps
+        if record["outputs"].get(name) != output_digest(str(source)):
             raise Failure(f"{shown(source)} differs from the file that {shown(record_file)} lists")
         return f"{level} stage {stage}, key {key[:16]}, record {shown(record_file)}"
     log = folder / "logs" / f"{stage}.log"
