@@ -93,6 +93,18 @@ maximum clock tree path. Every other input has setup and hold arcs to
 have no arcs. No view is written for the ``shift`` mode. The top's model
 times its slices through the slice views, as the top's sign-off does.
 
+In the top's views, the clock tree paths of ``clk`` and ``aclk`` are the
+whole latency from the port to the clock's sinks, a slice's own insertion
+delay included, without derates (flow/handoff/top_views.tcl). OpenROAD's
+model writer gives only the clock network's part of the latency to the
+sink whose whole latency is the least or the most; where that sink is a
+slice's clock pin, the slice's insertion delay is left out. On closure-10's
+top, ``clk``'s largest clock tree path then read 446.8 ps at SS, a slice
+pin, and 581.5 ps at TT, a top register. Written whole, ``clk`` spans
+678.7 to 758.3 ps at SS, 515.7 to 581.5 ps at TT and 421.0 to 482.1 ps at
+FF (rising edge). For ``aclk``, which reaches no slice, the two agree, and
+the step fails if they do not.
+
 =======  ==========  ============  ============
 Corner   Supply      Temperature   Files
 =======  ==========  ============  ============
