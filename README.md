@@ -221,19 +221,14 @@ Open:
   signoff/smm_slice.toml --release` passed on closure-6's and on
   closure-8's build (30 passed, lock group included); the top's in
   release mode was running on closure-10's build at this commit. `make
-  handoff` on closure-10's build fails in its last step: the top's slow
-  Liberty view gives `clk` a largest clock tree path of 446.8 ps, below
-  the typical view's 581.5 ps (fast 482.1 ps), and the hand-off check
-  wants each corner's insertion delay below the slower one's. The slow
-  figure is about the slice pins' arrival; at TT and FF the model took a
-  later register. Which pins OpenSTA's write_timing_model takes for the
-  clock tree path was not traced. On the top-route-6 build all three
-  corners gave the slice pins' arrival (448.6, 348.8 and 290.5 ps), and
-  the check passed. The hand-off step compared a GDS or SPEF with its
-  stage record by its raw digest, where the record leaves out the time
-  stamps, and failed on every recorded build; it now uses the record's
-  own digest (seen to pass on closure-10's slice GDS and to fail on the
-  same file with one byte changed). doc/integration.rst and runs/rebudget.rst take their
+  handoff` on closure-10's build wrote every view and its manifest (35
+  files) once two faults of the hand-off step were mended: it compared a
+  GDS or SPEF with its stage record by the raw digest, where the record
+  leaves out the time stamps, and the top's Liberty views gave `clk` a
+  clock tree path without the slices' insertion delay at SS only (446.8 ps
+  at SS against 581.5 ps at TT), which its corner check rejected. The top
+  views now carry each clock's whole latency (678.7 to 758.3 ps at SS;
+  doc/integration.rst, "Hand-off views"). doc/integration.rst and runs/rebudget.rst take their
   figures from closure-8.
 - The top's route stage and later have not yet run with the project's own
   mirroring step (commit 3bbcf81); its place stage wrote closure-8's
