@@ -219,8 +219,9 @@ Open:
   result is not recorded here.
 - Release 1.0 waits for a passing closure run. `signoff run
   signoff/smm_slice.toml --release` passed on closure-6's and on
-  closure-8's build (30 passed, lock group included); the top's in
-  release mode was running on closure-10's build at this commit. `make
+  closure-8's build (30 passed, lock group included), and the top's
+  passed on closure-10's build with the renewed record (30 passed, lock
+  group included; closure-10 itself is not the closure run). `make
   handoff` on closure-10's build wrote every view and its manifest (35
   files) once two faults of the hand-off step were mended: it compared a
   GDS or SPEF with its stage record by the raw digest, where the record
