@@ -620,7 +620,11 @@ build:
   each and at the same time, wrote byte-equal databases, where the two
   sessions with ``optimize_mirroring`` above did not.
 
-No route stage has run on it yet. The slice's place and clock tree stages
+closure-11, the clean run of commit 3bbcf81 at 10 threads, wrote a
+``4_place.odb`` equal to closure-8's and closure-10's, and a ``5_cts.odb``
+byte for byte equal to the two scratch sessions' above at 2 threads
+(15,904 cells flipped in each). Its later stages were still running when
+this was written. The slice's place and clock tree stages
 still call ``optimize_mirroring``; every slice build compared so far
 repeated (table above), but the same order hazard stands there.
 
