@@ -204,6 +204,11 @@ Closed:
   above its margins (commit 6eb6cfa) and paths launched by a slice 16 ps
   above them (commit 38ae5a5); the miss of closure-8 from `wb_in_valid[0]`
   is gone (top-test-2 and closure-10).
+- Hand-off step (`make handoff`): compares each GDS and SPEF with its
+  stage record by the record's own digest, and writes the top's Liberty
+  clock tree paths as the whole latency to the clocks' sinks, slices'
+  insertion included (commit cb62f48); on closure-10's build it wrote
+  every view and its manifest.
 - Top repeatability: the clock tree stage parted between builds at
   `optimize_mirroring`, which orders nets of equal length by memory
   address; the top's place and clock tree stages use the project's own
@@ -229,14 +234,19 @@ Open:
   clock tree path without the slices' insertion delay at SS only (446.8 ps
   at SS against 581.5 ps at TT), which its corner check rejected. The top
   views now carry each clock's whole latency (678.7 to 758.3 ps at SS;
-  doc/integration.rst, "Hand-off views"). doc/integration.rst and runs/rebudget.rst take their
-  figures from closure-8.
-- The top's route stage and later have not yet run with the project's own
-  mirroring step (commit 3bbcf81); its place stage wrote closure-8's
-  database again and two clock tree stages with it were byte-equal
-  (runs/closure_runs.rst, "Top repeatability"). The slice's stages still
-  call `optimize_mirroring`, which has the same order hazard; every slice
-  build compared so far repeated.
+  doc/integration.rst, "Hand-off views"). doc/integration.rst and
+  runs/rebudget.rst take their figures from closure-10; they are to be
+  taken again from the run that closes.
+- The slice's stages still call `optimize_mirroring`, which has the
+  order hazard that made the top part between builds; every slice build
+  compared so far repeated. The top's place and clock tree stages repeat
+  with the project's own mirroring step (commit 3bbcf81): closure-11's
+  clock tree database equals two scratch sessions' byte for byte
+  (runs/closure_runs.rst, "Top repeatability"); whether its later stages
+  repeat has not been tried.
+- Paths through the top's own Liberty views have not been compared with
+  flat timing (the slice's fast view reads hold at its inputs 12.5 to
+  15.0 ps better than flat timing).
 - CI's early sign-off of the top finds no slice Liberty in
   build/slice/views, since CI builds the slice only through placement, so
   the slice's paths are not judged there.
