@@ -623,8 +623,13 @@ build:
 closure-11, the clean run of commit 3bbcf81 at 10 threads, wrote a
 ``4_place.odb`` equal to closure-8's and closure-10's, and a ``5_cts.odb``
 byte for byte equal to the two scratch sessions' above at 2 threads
-(15,904 cells flipped in each). Its later stages were still running when
-this was written. The slice's place and clock tree stages
+(15,904 cells flipped in each). Its route and ECO stages then wrote
+databases byte for byte equal to top-test-2's (same slice, same scripts
+but the mirroring step, started in an earlier session), whose clock tree
+database has another digest (where the two differ was not traced). Its
+ECO stage met every margin (setup +42.3 ps at SS, hold +10.0 ps at FF,
+block inputs +27.0 ps, port paths +14.9 ps). Its final, sign-off and flat
+stages were still running when this was written. The slice's place and clock tree stages
 still call ``optimize_mirroring``; every slice build compared so far
 repeated (table above), but the same order hazard stands there.
 

@@ -219,9 +219,12 @@ Open:
   timing and signed off the slice, but the top's sign-off failed its
   record group on setup (+43.4 ps against the recorded +24.5 ps, 0.1 ps
   beyond the 2% allowed). The record's top slack figures are renewed from
-  closure-10's build, and commit 3bbcf81 makes the top's mirroring repeat;
-  closure-11, a clean run of 3bbcf81, was running at this commit, and its
-  result is not recorded here.
+  closure-10's build, and commit 3bbcf81 makes the top's mirroring repeat.
+  closure-11, a clean run of 3bbcf81, was in the top's final stage at this
+  commit: its slice signed off (29 passed), and its top ECO stage met
+  every margin (setup +42.3 ps at SS, hold +10.0 ps at FF) with a database
+  equal to top-test-2's, whose flat timing passed. Its sign-off, flat
+  timing and later checks are not recorded here.
 - Release 1.0 waits for a passing closure run. `signoff run
   signoff/smm_slice.toml --release` passed on closure-6's and on
   closure-8's build (30 passed, lock group included), and the top's
@@ -242,8 +245,8 @@ Open:
   compared so far repeated. The top's place and clock tree stages repeat
   with the project's own mirroring step (commit 3bbcf81): closure-11's
   clock tree database equals two scratch sessions' byte for byte
-  (runs/closure_runs.rst, "Top repeatability"); whether its later stages
-  repeat has not been tried.
+  (runs/closure_runs.rst, "Top repeatability"), and its route and ECO
+  databases equal top-test-2's byte for byte.
 - Paths through the top's own Liberty views have not been compared with
   flat timing (the slice's fast view reads hold at its inputs 12.5 to
   15.0 ps better than flat timing).
