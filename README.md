@@ -41,8 +41,10 @@ top's sign-off failed one item of its record group and passed the other
   figures in the record were renewed from closure-10's build.
 
 So closure is **not** done: it needs a clean run of 3bbcf81 or later that
-signs off both levels. closure-11, of commit 3bbcf81, was running at this
-commit. Release 1.0 waits for it. signoff/pending is empty.
+signs off both levels. closure-11, of commit 3bbcf81, was in its top's
+final stage at this commit, its slice signed off and its top ECO stage
+within every margin (see Open). Release 1.0 waits for it. signoff/pending
+is empty.
 
 The spine has one mid station for all eight slices (design review rows
 14 and 15), which took the top's global route from an overflow of 37,376
