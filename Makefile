@@ -117,8 +117,10 @@ include build/top/platform.mk build/top/corners.mk
 endif
 
 # The top's timing models, one corner a session, and its abstract are
-# written here. collect.py then gathers and checks the views of both levels
-# and writes the manifest only when every one is in place.
+# written here, each corner as a late view (read_liberty -max) and an early
+# one (_early, read_liberty -min). collect.py then gathers and checks the
+# views of both levels and writes the manifest only when every one is in
+# place.
 TOP_VIEW_CORNERS := slow typical fast
 handoff-views: export FLOW_THREADS := 4
 handoff-views: export LC_ALL := C
@@ -138,3 +140,9 @@ handoff-views: flat-report
 		grep -A3 '^== ' $$log; \
 	done
 	$(PYTHON) flow/handoff/collect.py --flat-report $(FLAT_REPORT)
+
+# The top's Liberty views from the hand-off against flat timing, port by
+# port, in func mode at SS and FF
+.PHONY: top-views
+top-views:
+	$(PYTHON) tests/top_views.py --jobs 2

@@ -200,7 +200,8 @@ def main(argv):
 
     # the top's models and abstract, written by this hand-off's own sessions
     for corner in CORNERS:
-        runs[f"smm_top/smm_top_{corner}.lib"] = f"flow/handoff/top_views.tcl, log {shown(OUT / 'work' / f'smm_top_{corner}.log')}"
+        for view in (f"smm_top_{corner}.lib", f"smm_top_{corner}_early.lib"):
+            runs[f"smm_top/{view}"] = f"flow/handoff/top_views.tcl, log {shown(OUT / 'work' / f'smm_top_{corner}.log')}"
     runs["smm_top/smm_top.lef"] = runs["smm_top/smm_top_slow.lib"]
 
     # every view there and not empty
