@@ -12,19 +12,19 @@ interface, and the floorplan, clocking and budgets in Jejunum-SMM
 specification.
 
 Both levels are checked with the installed ``signoff`` command. In the
-run below the slice signs off, flat timing of both levels meets every
-closure margin, the skew limit and every slice boundary in both modes at
-SS and FF, and the top passes every sign-off group but its record (a
-comparison with the figures of an earlier build), so this note describes
-a build that is not yet released. The figures in this note come from the
+run below both levels sign off, with all 29 applicable check groups passed
+at each level. Flat timing of both levels meets every closure margin, the
+skew limit and every slice boundary in both modes at SS and FF, and every
+check of the project's own passes. The figures in this note come from the
 runs below, and each figure is given once, in a table that names its run.
 
 ==================  ==========================================================
 Run                 Build
 ==================  ==========================================================
-closure-10          one ``make signoff`` of commit 8e90fef from a clean
-                    checkout: both levels to GDS, the sign-off of each, flat
-                    timing of both levels and scan shift through every chain
+closure-12          the closure run of release 1.0, one ``make signoff`` of
+                    commit 9ae7b5f from a clean checkout, with both levels
+                    to GDS, the sign-off of each, flat timing of both levels
+                    and scan shift through every chain
 top-route-6         an earlier top build with the same power grid scripts,
                     for the count of bump pads
 ==================  ==========================================================
@@ -98,11 +98,11 @@ whole latency from the port to the clock's sinks, a slice's own insertion
 delay included, without derates (flow/handoff/top_views.tcl). OpenROAD's
 model writer gives only the clock network's part of the latency to the
 sink whose whole latency is the least or the most; where that sink is a
-slice's clock pin, the slice's insertion delay is left out. On closure-10's
-top, ``clk``'s largest clock tree path then read 446.8 ps at SS, a slice
-pin, and 581.5 ps at TT, a top register. Written whole, ``clk`` spans
-678.7 to 758.3 ps at SS, 515.7 to 581.5 ps at TT and 421.0 to 482.1 ps at
-FF (rising edge). For ``aclk``, which reaches no slice, the two agree, and
+slice's clock pin, the slice's insertion delay is left out. On closure-12's
+top, ``clk``'s largest clock tree path then read 446.7 ps at SS and
+346.8 ps at TT, both at a slice pin. Written whole, ``clk`` spans 677.5 to
+758.2 ps at SS, 515.1 to 580.8 ps at TT and 420.7 to 479.8 ps at FF
+(rising edge). For ``aclk``, which reaches no slice, the two agree, and
 the step fails if they do not.
 
 =======  ==========  ============  ============
@@ -179,8 +179,8 @@ Pins
 =============  ======================  ================
 Level          Outline                 Run
 =============  ======================  ================
-``smm_slice``  76.464 x 166.32 um      closure-10
-``smm_top``    192.928 x 723.28 um     closure-10
+``smm_slice``  76.464 x 166.32 um      closure-12
+``smm_top``    192.928 x 723.28 um     closure-12
 =============  ======================  ================
 
 Slice pins are named for the slice as drawn. The mirrored column swaps west
@@ -313,48 +313,48 @@ figures below give it from the ports.
      - 278.9 ps
      - 167.5 ps
      -
-     - closure-10
+     - closure-12
    * - ``clk`` port to the eight slice ``clk`` pins
-     - 455.4 to 462.5 ps
-     - 287.8 to 293.8 ps
+     - 456.0 to 464.1 ps
+     - 288.1 to 294.8 ps
      -
-     - closure-10
+     - closure-12
    * - Mean arrival at the top's ``clk`` registers less that at the slices'
        registers (slice pins plus insertion delay)
-     - +2.9 ps
-     - -3.3 ps
+     - +4.2 ps
+     - -2.5 ps
      -
-     - closure-10
+     - closure-12
    * - ``clk`` port to every ``clk`` register and SRAM clock pin
-     - 714.1 to 776.9 ps
-     - 438.4 to 485.9 ps
+     - 714.7 to 778.1 ps
+     - 438.8 to 486.6 ps
      -
-     - closure-10
+     - closure-12
    * - ``aclk`` port to every ``aclk`` register
-     - 726.2 to 731.5 ps
-     - 449.3 to 454.2 ps
+     - 726.6 to 733.0 ps
+     - 448.8 to 455.1 ps
      -
-     - closure-10
+     - closure-12
    * - Skew through the hierarchy, ``clk`` registers and SRAMs
-     - 62.8 ps
-     - 47.5 ps
+     - 63.4 ps
+     - 47.8 ps
      - 100 ps
-     - closure-10
+     - closure-12
    * - Skew of the ``aclk`` registers and their ``clk`` partners
-     - 39.0 ps
-     - 26.4 ps
+     - 36.1 ps
+     - 24.4 ps
      - 100 ps
-     - closure-10
+     - closure-12
    * - Slice port registers against their mean (21.7 ps at TT)
      - 28.4 ps
      -
      - 47.15 ps
-     - closure-10
+     - closure-12
    * - Top port registers against their mean
-     - 30.8 ps
-     -
+     - 18.7 ps
+     - 21.0 ps
      - 47.15 ps
-     - closure-10
+     - closure-12
 
 Resets
 ------
@@ -418,19 +418,19 @@ pads, in the bumps and the package, is outside that limit.
    * - Slice static drop, VDD and VSS
      - 0.402%, 0.433%
      - 1.0%
-     - closure-10
+     - closure-12
    * - Top static drop, VDD and VSS
      - 0.903%, 0.783%
      - 2.0%
-     - closure-10
+     - closure-12
    * - Slice power, workload at TT
      - 101.0 mW
      -
-     - closure-10
+     - closure-12
    * - Block power, workload at TT, each slice counted at the slice figure
      - 827.8 mW
      -
-     - closure-10
+     - closure-12
    * - Bump pads
      - 90 VDD, 72 VSS
      -
@@ -438,7 +438,7 @@ pads, in the bumps and the package, is outside that limit.
    * - Feed points
      - 1,620 VDD, 1,152 VSS
      -
-     - closure-10
+     - closure-12
 
 Scan
 ----
@@ -470,13 +470,13 @@ Both clocks shift at the ``shift`` mode's period of 10 ns (100 MHz).
      - 4
      - 1,342, 1,342, 1,342, 1,341
      - 5,367
-     - closure-10
+     - closure-12
    * - smm_top
      - 9
      - 6,261, 5,731, 5,683, 5,636, 6,008, 5,701, 5,696, 6,156 (chains 0
        to 7, each with its slice), 167 (chain 8)
      - 47,039
-     - closure-10
+     - closure-12
 
 One load of the longest chain takes 6,261 shift cycles, 62.6 us at 10 ns.
 
@@ -498,21 +498,22 @@ the slice's own parasitics.
    * - ``smm_slice`` alone, both modes at SS, TT and FF
      - +28.0 ps (``wb_in_valid`` to the writeback station's clock gate)
      - +8.0 ps at FF (a scan path inside ``u_retire``)
-     - closure-10
+     - closure-12
    * - ``smm_top`` on the slice views, both modes at SS, TT and FF
-     - +43.4 ps (``raster_data[2]`` to ``u_raster_port/head_data[2]``)
-     - +9.4 ps at FF (a scan path inside ``u_counters``)
-     - closure-10
+     - +42.3 ps (``retire7_ready`` to the ``retire_ready`` pin of
+       ``u_slice7``)
+     - +10.0 ps at FF (a scan path inside ``u_counters``)
+     - closure-12
    * - Both levels flat, both modes at SS and FF
-     - +35.4 ps (``func``, ``retire7_ready`` to a clock gate in
+     - +34.5 ps (``func``, ``retire7_ready`` to a clock gate in
        ``u_slice7/u_retire``)
      - +8.0 ps at FF (a path inside ``u_slice0/u_retire``, the slice's
        own worst)
-     - closure-10
+     - closure-12
    * - Writeback inputs of the eight instances, flat
      -
-     - +61.1 ps or more, at FF
-     - closure-10
+     - +63.0 ps or more, at FF
+     - closure-12
 
 An input port's budget counts from the register nearest the mean clock
 arrival. The top alone takes that mean over its own registers and flat
@@ -532,20 +533,20 @@ reason. Chip timing that reads the top's Liberty view should expect the
 same kind of difference at the top's inputs; it has not been measured.
 
 Worst boundary slack of each instance over both modes and both corners, in
-closure-10. For every instance the worst setup is in the ``func`` mode at
+closure-12. For every instance the worst setup is in the ``func`` mode at
 SS through ``retire_ready``, and the worst hold in the ``func`` mode at FF.
 
 ==========  ===========  ===========  ==========================
 Instance    Setup        Hold         Hold, through
 ==========  ===========  ===========  ==========================
-u_slice0    +42.2 ps     +15.0 ps     ``retire_ready``
-u_slice1    +40.8 ps     +15.7 ps     ``export_*``
-u_slice2    +43.3 ps     +12.0 ps     ``export_*``, ``retire_ready``
-u_slice3    +36.9 ps     +18.2 ps     ``retire_ready``
-u_slice4    +41.8 ps     +14.0 ps     ``export_*``
-u_slice5    +40.1 ps     +16.2 ps     ``retire_ready``
-u_slice6    +43.6 ps     +10.6 ps     ``export_*``
-u_slice7    +35.4 ps     +10.7 ps     ``wb_out_*``
+u_slice0    +43.1 ps     +13.2 ps     ``retire_ready``
+u_slice1    +39.9 ps     +15.9 ps     ``export_*``
+u_slice2    +42.6 ps     +12.4 ps     ``export_*``
+u_slice3    +35.9 ps     +18.9 ps     ``retire_ready``
+u_slice4    +42.7 ps     +12.2 ps     ``export_*``
+u_slice5    +39.5 ps     +16.1 ps     ``retire_ready``
+u_slice6    +43.3 ps     +10.8 ps     ``export_*``
+u_slice7    +34.5 ps     +19.2 ps     ``wb_out_*``
 ==========  ===========  ===========  ==========================
 
 The flat report is written by ``tests/flat_timing.py`` (``make
@@ -605,45 +606,45 @@ What was not run
        of each GDS to the cells' pins and extracted no device. At the top
        the trace stops at the slice pins, and the slice's own run traced
        inside the slice.
-     - closure-10
+     - closure-12
    * - Antenna
      - The kit has no antenna rules, so neither level was checked.
-     - closure-10
+     - closure-12
    * - DRC
      - The deck ran on 36 of the slice's 136 windows and on 292 of the
        top's 1,460. Markers in rules that stock blocks also break were not
-       judged (17,101 in 13 rules on the slice, 553,943 in 17 rules on the
+       judged (17,101 in 13 rules on the slice, 553,783 in 17 rules on the
        top).
-     - closure-10
+     - closure-12
    * - Parasitics
      - One extraction rule set serves SS, TT and FF.
      - every run
    * - Equivalence
      - Compared with ``scan_en`` at 0 only. The scan outputs were not
        compared.
-     - closure-10
+     - closure-12
    * - Clock crossings
      - The ``shift`` mode was not searched. At the top, ``clk`` and
        ``aclk`` are declared related and left to timing.
-     - closure-10
+     - closure-12
    * - Power and IR drop
      - The activity comes from a simulation without cell delays, so glitch
        power is left out. The drop is static only.
-     - closure-10
+     - closure-12
    * - Fanout
      - Neither the Liberty views nor the constraints limit fanout.
-     - closure-10
+     - closure-12
    * - Non-default rules
      - Nets with a non-default rule, such as the top's double-spaced clock
        trunk, were held to the LEF spacing and not to their rule.
-     - closure-10
+     - closure-12
    * - Flat timing
      - SS and FF only. TT is timed by each level's sign-off.
-     - closure-10
+     - closure-12
    * - Scan
      - Shift simulation through every chain. No test patterns were
        generated or simulated.
-     - closure-10
+     - closure-12
    * - Top views
      - No run in the project reads the top's LEF and Liberty views, so they
        have not been compared with flat timing.

@@ -524,6 +524,79 @@ from closure-10's build (``signoff run signoff/smm_top.toml --only slack
 --record``), and the mirroring step of the top was made to repeat; a
 clean run of both is next.
 
+closure-12, commit 9ae7b5f
+--------------------------
+
+One ``make signoff`` of commit 9ae7b5f (the flow scripts of 3bbcf81)
+from a clean checkout with an empty build folder, 2 hours 56 minutes.
+Both levels give SIGNOFF PASS and every own script passes, so this is the
+closure run. Summary, stage table and stage records are in
+runs/closure_12/, and the layout pictures in runs/ are this build's::
+
+    four-state         PASS                   5 s
+    lanes              PASS                  20 s
+    slice-flow         PASS                3285 s
+    slice-signoff      PASS                 655 s  SIGNOFF PASS smm_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    scan-shift-slice   PASS                  40 s
+    top-flow           PASS                5290 s
+    top-signoff        PASS                1955 s  SIGNOFF PASS smm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    scan-shift-top     PASS                 580 s
+    scan-inputs        PASS                   5 s
+    flat-timing        PASS                 400 s
+    design-figures     PASS                   5 s
+
+    closure: PASS
+
+Every stage of both levels wrote outputs equal to closure-11's (23 stage
+records), and the slice's equal closure-10's and closure-8's. The sign-off
+figures of both levels equal closure-11's but for the bench's run time,
+and flat timing's report differs from closure-11's only in the sessions'
+run times. The top's ECO stage met every margin on its own extraction::
+
+    pass func setup at slow: 42.3 ps, at least 10.0 ps
+    pass func hold at fast: 10.0 ps, at least 5.0 ps
+    pass func hold at fast into block inputs (u_slice6/retire_ready): 28.5 ps, at least 21.0 ps
+    pass func hold at fast from input ports (to u_wb_south/out_valid[0]$_DFF_P_/D): 16.4 ps, at least 13.0 ps
+    pass shift hold at fast into block inputs (u_slice6/retire_ready): 27.0 ps, at least 21.0 ps
+    pass shift hold at fast from input ports (to u_wb_south/out_valid[0]$_DFF_P_/D): 14.9 ps, at least 13.0 ps
+    pass func register clock slew at typical (u_regs/write_data[6]$_DFFE_PP_/CLK): 28.6 ps, at most 57.0 ps
+
+=====  ======  =========  ========  ==========================================
+Mode   Corner  Setup WNS  Hold WNS  Skew within ``clk`` (registers and SRAMs)
+=====  ======  =========  ========  ==========================================
+func   SS      +34.5 ps   +18.4 ps  63.4 ps
+func   FF      +232.5 ps  +8.0 ps   47.8 ps
+shift  SS      +857.5 ps  +18.4 ps  63.4 ps
+shift  FF      +901.2 ps  +8.0 ps   47.8 ps
+=====  ======  =========  ========  ==========================================
+
+aclk registers against their ``clk`` partners: 36.1 ps at SS, 24.4 ps at
+FF. Worst boundary slack of each instance, flat, in ps:
+
+========  =======  =======  =======  =======  ========  ========
+Instance  func SS  func SS  func FF  func FF  shift SS  shift FF
+          setup    hold     setup    hold     hold      hold
+========  =======  =======  =======  =======  ========  ========
+u_slice0  43.1     45.1     260.9    13.2     46.2      16.0
+u_slice1  39.9     48.6     258.4    15.9     49.7      18.6
+u_slice2  42.6     45.6     261.4    12.4     46.7      15.2
+u_slice3  35.9     53.1     255.9    18.9     54.2      21.6
+u_slice4  42.7     45.5     260.7    12.2     46.6      15.0
+u_slice5  39.5     49.0     258.2    16.1     50.1      18.9
+u_slice6  43.3     44.5     262.4    10.8     45.6      13.6
+u_slice7  34.5     54.4     255.2    19.2     55.5      19.2
+========  =======  =======  =======  =======  ========  ========
+
+Sign-off figures: slice as closure-8 and closure-10 (setup +28.0 ps at SS,
+hold +8.0 ps at FF, register clock skew 54.0 ps, clock slew 25.7 ps at TT,
+static drop 0.402% VDD and 0.433% VSS, 101.0 mW, 29,326 placed cells);
+top setup +42.3 ps at SS (``retire7_ready`` into ``u_slice7``), hold
++10.0 ps at FF and +29.1 ps at SS, register clock skew 38.5 ps, port skew
+21.0 ps, clock slew 28.6 ps at TT, static drop 0.903% VDD and 0.783% VSS,
+827.8 mW, wire 451,606 um, 31,467 placed cells of its own. The top's setup
+figure is 1.1 ps from the renewed record (+43.4 ps), where 18.9 ps is
+allowed.
+
 Repeatability
 -------------
 
@@ -628,10 +701,25 @@ databases byte for byte equal to top-test-2's (same slice, same scripts
 but the mirroring step, started in an earlier session), whose clock tree
 database has another digest (where the two differ was not traced). Its
 ECO stage met every margin (setup +42.3 ps at SS, hold +10.0 ps at FF,
-block inputs +27.0 ps, port paths +14.9 ps). Its final, sign-off and flat
-stages were still running when this was written. The slice's place and clock tree stages
-still call ``optimize_mirroring``; every slice build compared so far
-repeated (table above), but the same order hazard stands there.
+block inputs +27.0 ps, port paths +14.9 ps). The end of its session
+stopped the run in the top's sign-off, flat timing and scan shift. Those
+three steps were run by hand on its build in the next session, with the
+commands of flow/closure.py (the sign-off at 6 threads in place of 8)::
+
+    SIGNOFF PASS smm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    flat_timing: PASS
+    clock_skew: PASS
+    scan_shift: PASS
+
+Its top sign-off read setup +42.3 ps at SS and hold +10.0 ps at FF, and
+flat timing +34.5 ps and +8.0 ps. The top's sign-off in release mode on
+the same build passed too (30 passed, lock group included), and ``make
+handoff`` wrote its 35 files. Since closure-11 was not one command to its
+end, closure-12 repeats it as the closure run.
+
+The slice's place and clock tree stages still call
+``optimize_mirroring``; every slice build compared so far repeated (table
+above), but the same order hazard stands there.
 
 Flat timing's margin verdict on a bad input
 -------------------------------------------

@@ -94,33 +94,32 @@ as a whole still misses hold by 3.1 ps at FF on one path inside the top
 (``wb_in_data[251]`` to the south writeback station), which is not a slice
 boundary.
 
-On closure-10 (commit 8e90fef, flat timing of its slice and top
-databases, 455 s), worst over all ports of the instance, in ps:
+closure-12 (commit 9ae7b5f) is the closure run. Its flat timing of the
+slice and top databases gives, worst over all ports of the instance, in ps:
 
 ========  ===========  ===========  ===========  ===========  ============  ============
 Instance  func SS set  func SS hld  func FF set  func FF hld  shift SS hld  shift FF hld
 ========  ===========  ===========  ===========  ===========  ============  ============
-u_slice0  42.2         46.6         259.9        15.0         47.4          17.4
-u_slice1  40.8         48.0         259.1        15.7         48.9          18.1
-u_slice2  43.3         45.0         262.4        12.0         45.8          14.4
-u_slice3  36.9         52.4         256.9        18.2         53.2          20.6
-u_slice4  41.8         46.9         259.7        14.0         47.7          16.4
-u_slice5  40.1         48.7         258.6        16.2         49.5          18.7
-u_slice6  43.6         44.5         263.1        10.6         45.3          13.1
-u_slice7  35.4         53.8         256.1        10.7         54.6          10.7
+u_slice0  43.1         45.1         260.9        13.2         46.2          16.0
+u_slice1  39.9         48.6         258.4        15.9         49.7          18.6
+u_slice2  42.6         45.6         261.4        12.4         46.7          15.2
+u_slice3  35.9         53.1         255.9        18.9         54.2          21.6
+u_slice4  42.7         45.5         260.7        12.2         46.6          15.0
+u_slice5  39.5         49.0         258.2        16.1         50.1          18.9
+u_slice6  43.3         44.5         262.4        10.8         45.6          13.6
+u_slice7  34.5         54.4         255.2        19.2         55.5          19.2
 ========  ===========  ===========  ===========  ===========  ============  ============
 
 The shift mode's setup slack is above 7.5 ns on every instance. All eight
 instances, the mirrored column (u_slice4 to u_slice7) included, are timed
 with the one slice constraint set, ``constraints/smm_slice_func.sdc`` and
-``constraints/smm_slice_shift.sdc`` with ``smm_slice_common.tcl``; no
+``constraints/smm_slice_shift.sdc`` with ``smm_slice_common.tcl``, and no
 instance has a constraint of its own. Every boundary meets setup and hold
 in both modes at SS and FF with the closure margins (+10 ps setup, +5 ps
-hold); the worst hold is +10.6 ps (u_slice6, ``export_*``, func at FF). On
+hold). The worst hold is +10.8 ps (u_slice6, ``export_*``, func at FF). On
 closure-6 the worst was +4.96 ps at u_slice6's ``export_*`` inputs (shift,
-FF): the top now pads paths into the slices' inputs with an allowance for
-the slice views' hold optimism (runs/closure_runs.rst, closure-8), and on
-closure-8 the worst was +10.7 ps (its table is in the same record). Flat
-timing of closure-10 as a whole meets every closure margin; its top's
-sign-off failed only its record group (runs/closure_runs.rst,
-closure-10), so it is not yet the closure run.
+FF). The top now pads paths into the slices' inputs with an allowance for
+the slice views' hold optimism (run record "Closure runs", closure-8), and
+on closure-8 the worst was +10.7 ps (its table is in the same record).
+Flat timing of closure-12 as a whole meets every closure margin, and both
+levels sign off with the one slice constraint set.

@@ -59,3 +59,6 @@ top-test-1,6eb6cfa,smm_top,top flow on a copy of closure-8's slice: ECO stage FA
 closure-9,6eb6cfa,smm_top,make signoff from a clean checkout: slice stages equal closure-8's; stopped by hand in the top ECO stage for commit 38ae5a5,not recorded,not recorded,not recorded,not recorded,not recorded,138482,not recorded,not recorded,closure_runs.rst
 top-test-2,38ae5a5,smm_top,top flow (scripts of 38ae5a5) on a copy of closure-8's slice: ECO margins pass; flat timing PASS (hold +8.0 ps at FF; skew 63.4 ps),42.3 (SS),0,10.0 (FF),0,0,138482,not recorded,not recorded,closure_runs.rst
 closure-10,8e90fef,smm_top,make signoff from a clean checkout: slice PASS; top sign-off FAIL on its record (setup +43.4 ps against the recorded +24.5 ps; within 18.9 ps); flat timing PASS (hold +8.0 ps at FF; skew 62.8 ps); every own check PASS,43.4 (SS),0,9.4 (FF),0,0,138482,3659,31412,closure_runs.rst
+closure-11,3bbcf81,smm_top,make signoff from a clean checkout stopped by the end of its session in the top's sign-off; the rest run by hand on its build: top SIGNOFF PASS (29); flat timing PASS (hold +8.0 ps at FF; skew 63.4 ps); scan shift PASS,42.3 (SS),0,10.0 (FF),0,0,138482,3662,31467,closure_runs.rst
+closure-12,9ae7b5f,smm_slice,closure run: slice flow and sign-off PASS (29); every stage equal to closure-8's and closure-10's,28.0 (SS),0,8.0 (FF),0,0,12198,4333,29326,closure_runs.rst
+closure-12,9ae7b5f,smm_top,closure run: make signoff from a clean checkout; SIGNOFF PASS at both levels (29 and 29); flat timing PASS (setup +34.5 ps; hold +8.0 ps at FF; skew 63.4 ps); every own check PASS; every stage equal to closure-11's,42.3 (SS),0,10.0 (FF),0,0,138482,3662,31467,closure_runs.rst
