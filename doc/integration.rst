@@ -56,8 +56,9 @@ committed; ``make handoff`` builds them again from a clean checkout.
      - one
      - Outline, pin shapes and obstructions.
    * - Liberty
-     - SS, TT and FF
+     - SS, TT and FF, the top's twice
      - Timing model of the level, written from its ``func`` constraints.
+       The top's early views serve min analysis.
    * - Gate netlist
      - one
      - Verilog of the final database without fill and tap cells. The top's
@@ -104,6 +105,38 @@ top, ``clk``'s largest clock tree path then read 446.7 ps at SS and
 758.2 ps at SS, 515.1 to 580.8 ps at TT and 420.7 to 479.8 ps at FF
 (rising edge). For ``aclk``, which reaches no slice, the two agree, and
 the step fails if they do not.
+
+The top has two views at each corner. ``smm_top_<corner>.lib`` is read
+with ``read_liberty -max`` and ``smm_top_<corner>_early.lib`` with
+``read_liberty -min``. OpenSTA then takes setup checks and the latest
+output arrival from the first, and hold checks and the earliest output
+arrival from the second. OpenROAD's model writer sets the derates aside,
+gives the ports no driver, writes each clocked output from its latest
+arrival alone and counts the SDC's load twice, so flow/handoff/top_views.tcl
+rewrites its arcs from the port figures of the same session. Both views
+hold the same setup and hold arcs, which carry the constraints' derates
+and the slew of their ``BUFx2`` driver at the data and clock ports, less
+the driver's own delay, since the consumer counts its driver itself. The
+clock-to-output arcs hold the nominal latest (late view) and earliest
+(early view) arrival at the port's load with the SDC's 10 fF. Integration
+must therefore apply the chip's cell and net derates to the model, as the
+hand-off SDC does, and no ``-cell_check`` derate. The setup arcs of
+``rst_n`` and ``aresetn`` hold no clock latency, because their constraint
+is ``set_max_delay -ignore_clock_latency``. The clock tree paths are
+nominal and leave out the driver's slew, which adds 6 to 18 ps at SS in
+flat timing.
+
+``make top-views`` (tests/top_views.py) times the views in a wrapper under
+the ``func`` SDC and compares each port's setup and hold slack with flat
+timing of both levels at SS and FF. It fails when a view reads more than
+5 ps better than flat timing. On closure-12 it fails. The top's own ports
+and the resets agree within 2.6 ps, but the ports that reach a slice
+(``export<k>_*``, ``retire<k>_*`` and ``scan_in[7:0]``) read up to 33.5 ps
+(setup) and 38.9 ps (hold) better than flat timing at SS, and up to 19.0
+and 21.5 ps at FF. The top's views time the slices through the slice's
+Liberty views, which the same model writer wrote with the same faults and
+which are not rewritten. Chip timing at those ports must take the flat
+timing report, or the view less those amounts.
 
 =======  ==========  ============  ============
 Corner   Supply      Temperature   Files
@@ -529,8 +562,8 @@ all eight instances was 12.5 to 15.0 ps better on the views. Their hold
 arcs are shorter than the slice's own worst path to the pin
 (``export_data[18]``: 102.8 ps in the fast view, 116.0 ps on the path). The
 top's flow pads paths into slice inputs 16 ps above its own margin for that
-reason. Chip timing that reads the top's Liberty view should expect the
-same kind of difference at the top's inputs; it has not been measured.
+reason. The same difference reaches the top's views at the ports that
+lead into a slice (see Hand-off views).
 
 Worst boundary slack of each instance over both modes and both corners, in
 closure-12. For every instance the worst setup is in the ``func`` mode at
@@ -646,6 +679,8 @@ What was not run
        generated or simulated.
      - closure-12
    * - Top views
-     - No run in the project reads the top's LEF and Liberty views, so they
-       have not been compared with flat timing.
-     -
+     - The Liberty views were compared with flat timing in the ``func``
+       mode at SS and FF and fail at the ports into the slices (see
+       Hand-off views). The TT views, the ``shift`` mode, the falling
+       clock edge and the LEF abstract were not checked by any run.
+     - closure-12

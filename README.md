@@ -17,41 +17,33 @@ AXI4-Lite register block, counters and the ends of the writeback bus.
 
 ## Status
 
-**closure-10**, one `make signoff` of commit 8e90fef from a clean checkout
-with an empty build folder (3 h 5 min; runs/closure_runs.rst, with its
-summary, stage table and stage records in runs/closure_10/), passed every
-own script, flat timing included, and **SIGNOFF PASS for the slice**; the
-top's sign-off failed one item of its record group and passed the other
-28 groups:
+**Release 1.0.** closure-12, one `make signoff` of commit 9ae7b5f from a
+clean checkout with an empty build folder (2 h 56 min; runs/closure_runs.rst,
+with its summary, stage table and stage records in runs/closure_12/), gave
+**SIGNOFF PASS at both levels** (slice 29 passed, top 29 passed), flat
+timing passed in both modes at SS and FF with the closure margins, and
+every own script passed. signoff/pending is empty. On the same build
+`signoff run signoff/NAME.toml --release` passed at both levels and `make
+handoff` wrote every hand-off view with its manifest (runs/release_1_0.rst).
 
-- Flat timing closes both modes at SS and FF with the closure margins:
-  setup +35.4 ps, hold +8.0 ps (the slice's own path), skew within `clk`
-  62.8 ps at SS and 47.5 ps at FF, every boundary of all eight slice
-  instances met on the one slice constraint set (worst +10.6 ps, u_slice6
-  hold at FF).
-- The top's record: setup at SS came out +43.4 ps against the +24.5 ps
-  that runs/signoff.csv held from a build before the hold-pad changes,
-  19.0 ps apart where 2% of the period (18.9 ps) is allowed. The top's
-  setup figure moved from build to build (+16.0 ps on closure-8, +42.3 ps
-  at top-test-2's ECO stage, +43.4 ps here), since the top's clock tree
-  stage did not repeat. The cause is found: `optimize_mirroring` takes nets
-  of equal length in an order set by their memory addresses. Commit
-  3bbcf81 puts a mirroring step of the project's own in its place, which
-  repeated the stage byte for byte in two sessions, and the top's slack
-  figures in the record were renewed from closure-10's build.
-
-So closure is **not** done: it needs a clean run of 3bbcf81 or later that
-signs off both levels. closure-11, of commit 3bbcf81, was in its top's
-final stage at this commit, its slice signed off and its top ECO stage
-within every margin (see Open). Release 1.0 waits for it. signoff/pending
-is empty.
+- Every stage of both levels wrote the same outputs as closure-11, a clean
+  run of the same flow scripts (commit 3bbcf81) in an earlier session, and
+  the slice's stages also equal those of closure-8 and closure-10.
+- Flat timing: setup +34.5 ps, hold +8.0 ps (the slice's own path), skew
+  within `clk` 63.4 ps at SS and 47.8 ps at FF, every boundary of all
+  eight slice instances met on the one slice constraint set (worst
+  +10.8 ps, u_slice6 hold at FF).
+- The hand-off's Liberty views of the top are checked against flat timing
+  by `make top-views`, which fails: the top's own ports agree within a few
+  ps, but ports that reach a slice read up to 39 ps better than flat timing,
+  because the slice's Liberty views are optimistic (see Open).
 
 The spine has one mid station for all eight slices (design review rows
 14 and 15), which took the top's global route from an overflow of 37,376
 to none. The RTL is frozen at commit 6db757c (runs/rtl_freeze.rst): every miss
-that remains is in the layout flow or the slice's constraints.
+since then every change has been in the layout flow, the constraints and the checks.
 
-The table's figures come from closure-10 (commit 8e90fef) unless a row
+The table's figures come from closure-12 (commit 9ae7b5f) unless a row
 names another run.
 
 | Target | Limit | Measured | Run, commit |
@@ -60,27 +52,28 @@ names another run.
 | Export to depth-test port, row at the head | at most 8 cycles | 7 (8 at two quad lanes) | slice-signoff-4, 8941156; `make lanes`, 650e907 |
 | Coverage, lines and branches | at least 90% | 100%, 100% | slice-signoff-5, 9771b71 |
 | Mutants caught | 26 of 30, 14 of 20 in control | all, at both levels (6 of the slice's drawn set aside by the tool's rules) | slice-signoff-5, top-signoff-4 |
-| Slice setup at SS, routed, func | slack not negative | +28.0 ps | closure-10, 8e90fef (equal to closure-8) |
-| Slice hold, routed | slack not negative | +8.0 ps at FF, +14.4 ps at SS | closure-10, 8e90fef |
-| Slice slew | 0.32 ns | no pin over; worst 0.2877 ns at SS | closure-10, 8e90fef |
-| Slice static IR drop | 1.0% | 0.402% VDD, 0.433% VSS | closure-10, 8e90fef |
-| Slice port skew, clock slew at TT | 47 ps; 60 ps | 28.4 ps at SS; 25.7 ps | closure-10, 8e90fef |
-| Slice register clock skew | none of its own (100 ps through the hierarchy) | 54.0 ps at SS (94.7 ps on closure-6) | closure-10, 8e90fef |
-| Slice DRC, LVS | clean | clean | closure-10, 8e90fef |
-| Top setup at SS, routed, func | slack not negative | +43.4 ps (sign-off), +35.4 ps flat | closure-10, 8e90fef |
-| Top hold, routed | slack not negative | +9.4 ps at FF (sign-off); flat +8.0 ps at FF in both modes | closure-10, 8e90fef |
-| Top static IR drop | 2.0% | 0.903% VDD, 0.783% VSS | closure-10, 8e90fef |
-| Top slew | 0.32 ns | no pin over; worst 0.2889 ns at SS | closure-10, 8e90fef |
-| Top global route overflow, router markers | none | 0; 0 after route and after the ECO | closure-10, 8e90fef |
-| Flat timing, both modes, SS and FF | closure margins: setup +10 ps, hold +5 ps | setup +35.4 ps; hold +8.0 ps in both modes; every slice boundary met, worst u_slice6 +10.6 ps at FF | closure-10, 8e90fef |
-| Skew through the hierarchy | 100 ps | 62.8 ps at SS within clk, 47.5 ps at FF; 39.0 ps aclk to its clk partners | closure-10, 8e90fef |
-| Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass | closure-10, 8e90fef |
-| Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 54.0% placed, 60.9% final (tests/design_figures.py) | closure-10, 8e90fef |
-| Top die | about 188 x 710 um | 192.9 x 723.3 um (139,541 um2) | closure-10, 8e90fef |
+| Slice setup at SS, routed, func | slack not negative | +28.0 ps | closure-12, 9ae7b5f (equal to closure-8 and closure-10) |
+| Slice hold, routed | slack not negative | +8.0 ps at FF, +14.4 ps at SS | closure-12, 9ae7b5f |
+| Slice slew | 0.32 ns | no pin over; worst 0.2877 ns at SS | closure-12, 9ae7b5f |
+| Slice static IR drop | 1.0% | 0.402% VDD, 0.433% VSS | closure-12, 9ae7b5f |
+| Slice port skew, clock slew at TT | 47 ps; 60 ps | 28.4 ps at SS; 25.7 ps | closure-12, 9ae7b5f |
+| Slice register clock skew | none of its own (100 ps through the hierarchy) | 54.0 ps at SS (94.7 ps on closure-6) | closure-12, 9ae7b5f |
+| Slice DRC, LVS | clean | clean | closure-12, 9ae7b5f |
+| Top setup at SS, routed, func | slack not negative | +42.3 ps (sign-off), +34.5 ps flat | closure-12, 9ae7b5f |
+| Top hold, routed | slack not negative | +10.0 ps at FF (sign-off); flat +8.0 ps at FF in both modes | closure-12, 9ae7b5f |
+| Top static IR drop | 2.0% | 0.903% VDD, 0.783% VSS | closure-12, 9ae7b5f |
+| Top slew | 0.32 ns | no pin over; worst 0.2824 ns at SS | closure-12, 9ae7b5f |
+| Top global route overflow, router markers | none | 0; 0 after route and after the ECO | closure-12, 9ae7b5f |
+| Flat timing, both modes, SS and FF | closure margins: setup +10 ps, hold +5 ps | setup +34.5 ps; hold +8.0 ps in both modes; every slice boundary met, worst u_slice6 +10.8 ps at FF | closure-12, 9ae7b5f |
+| Skew through the hierarchy | 100 ps | 63.4 ps at SS within clk, 47.8 ps at FF; 36.1 ps aclk to its clk partners | closure-12, 9ae7b5f |
+| Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass | closure-12, 9ae7b5f |
+| Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 54.0% placed, 60.9% final (tests/design_figures.py) | closure-12, 9ae7b5f |
+| Top die | about 188 x 710 um | 192.9 x 723.3 um (139,541 um2) | closure-12, 9ae7b5f |
+| Placed cells, taps and SRAMs apart | estimates: slice 27,000, top 15,000, whole about 231,000 | slice 22,308, top 25,917, whole 204,381; 88 SRAMs (11 a slice) | closure-12 place stages, 9ae7b5f (specification, "Cells, threshold voltage and skew", gives closure-2's 25,923 for the top) |
 
-tests/design_figures.py on closure-10's databases: SLVT is 8.7% of the
-slice's 29,326 cells, 6.5% of the top's own 31,412 and 8.4% of the whole
-(266,020 cells with fill and taps).
+tests/design_figures.py on closure-12's databases: SLVT is 8.7% of the
+slice's 29,326 cells, 6.5% of the top's own 31,467 and 8.4% of the whole
+(266,075 cells with fill and taps).
 
 Every figure that involves the SRAM rests on its typical-only Liberty
 view, so all timing and power figures are estimates.
@@ -215,49 +208,46 @@ Closed:
   `optimize_mirroring`, which orders nets of equal length by memory
   address; the top's place and clock tree stages use the project's own
   step with ties by net id (commit 3bbcf81; runs/closure_runs.rst).
+- Closure (closure-12, commit 9ae7b5f): one `make signoff` from a clean
+  checkout gives SIGNOFF PASS at both levels with no pending row, flat
+  timing closes both modes at SS and FF with all eight instances on the
+  one slice constraint set, and every own script passes; every stage
+  repeats closure-11's byte for byte (runs/closure_runs.rst).
+- Release 1.0 on closure-12's build: `--release` passed at both levels,
+  and `make handoff` wrote every view and its manifest
+  (runs/release_1_0.rst). doc/integration.rst and runs/rebudget.rst take
+  their figures from closure-12.
+- Top hand-off views (commit ae7391a): a late view (`read_liberty -max`)
+  and an early view (`_early`, `read_liberty -min`) at each corner,
+  rewritten from OpenROAD's model with the constraints' derates and
+  drivers, each output's earliest and latest arrival, the SDC's load
+  counted once and the resets' arcs without clock latency; `make
+  top-views` compares them port by port with flat timing.
 
 Open:
-- Closure: closure-10 (commit 8e90fef) passed every own script and flat
-  timing and signed off the slice, but the top's sign-off failed its
-  record group on setup (+43.4 ps against the recorded +24.5 ps, 0.1 ps
-  beyond the 2% allowed). The record's top slack figures are renewed from
-  closure-10's build, and commit 3bbcf81 makes the top's mirroring repeat.
-  closure-11, a clean run of 3bbcf81, was in the top's final stage at this
-  commit: its slice signed off (29 passed), and its top ECO stage met
-  every margin (setup +42.3 ps at SS, hold +10.0 ps at FF) with a database
-  equal to top-test-2's, whose flat timing passed. Its sign-off, flat
-  timing and later checks are not recorded here.
-- Release 1.0 waits for a passing closure run. `signoff run
-  signoff/smm_slice.toml --release` passed on closure-6's and on
-  closure-8's build (30 passed, lock group included), and the top's
-  passed on closure-10's build with the renewed record (30 passed, lock
-  group included; closure-10 itself is not the closure run). `make
-  handoff` on closure-10's build wrote every view and its manifest (35
-  files) once two faults of the hand-off step were mended: it compared a
-  GDS or SPEF with its stage record by the raw digest, where the record
-  leaves out the time stamps, and the top's Liberty views gave `clk` a
-  clock tree path without the slices' insertion delay at SS only (446.8 ps
-  at SS against 581.5 ps at TT), which its corner check rejected. The top
-  views now carry each clock's whole latency (678.7 to 758.3 ps at SS;
-  doc/integration.rst, "Hand-off views"). doc/integration.rst and
-  runs/rebudget.rst take their figures from closure-10; they are to be
-  taken again from the run that closes.
+- `make top-views` fails on closure-12's hand-off: ports that reach a
+  slice (`export<k>_*`, `retire<k>_*`, `scan_in[7:0]`) read up to
+  38.9 ps (hold) and 33.5 ps (setup) better in the top's views than in
+  flat timing at SS, and up to 21.5 and 19.0 ps at FF. The top's own ports
+  and the resets agree within the check's 5 ps. The cause is the slice's
+  Liberty views, through which the top's views time the slices: they come
+  from the same model writer with the same faults (no derates on the
+  checks, no driver at the ports, the latest output arrival alone, the
+  load counted twice). A scratch run with the slice views rewritten the
+  same way, on closure-10's build, left 18.6 ps at most. That change alters the committed slice
+  views and the top flow's input, so it needs a new closure run. The
+  top's own sign-off and flow read the slice boundaries through the same
+  views; flat timing, which passes, is the measure there.
 - The slice's stages still call `optimize_mirroring`, which has the
   order hazard that made the top part between builds; every slice build
-  compared so far repeated. The top's place and clock tree stages repeat
-  with the project's own mirroring step (commit 3bbcf81): closure-11's
-  clock tree database equals two scratch sessions' byte for byte
-  (runs/closure_runs.rst, "Top repeatability"), and its route and ECO
-  databases equal top-test-2's byte for byte.
-- Paths through the top's own Liberty views have not been compared with
-  flat timing (the slice's fast view reads hold at its inputs 12.5 to
-  15.0 ps better than flat timing).
+  compared so far repeated (closure-12's slice equals closure-8's,
+  closure-10's and closure-11's).
 - CI's early sign-off of the top finds no slice Liberty in
   build/slice/views, since CI builds the slice only through placement, so
   the slice's paths are not judged there.
-- The top's ECO stage routes the whole top again (27 minutes at 10
-  threads on closure-2), since the router routes every net of a database
-  read from disk.
+- The top's ECO stage routes the whole top again (about 35 minutes at 10
+  threads), since the router routes every net of a database read from
+  disk.
 - Every timing and power figure through the SRAM rests on its typical-only
   Liberty view.
 
@@ -279,8 +269,9 @@ top's function checks 373 s, the slice's 101 s, each early sign-off under
 90 s.
 
 Other targets: `make signoff` (every level to GDS, both sign-offs and
-every own check, outside CI; 3 h 5 min for closure-10), `make handoff` (the
-hand-off views in build/handoff/), `make vectors` (test vectors from the reference model),
+every own check, outside CI; 2 h 56 min for closure-12), `make handoff` (the
+hand-off views in build/handoff/), `make top-views` (the top's hand-off
+Liberty views against flat timing), `make vectors` (test vectors from the reference model),
 `make model` (Murphi models, outside CI), `make place-slice`,
 `make place-top`, `make scan-inputs` (the proof of the functional-mode
 exception on the top's scan inputs, on both routed netlists).
