@@ -53,6 +53,15 @@ step place_slice make -C flow/slice place
 # top synthesis on views of the placed slice
 (
     step synth_top make -C flow/top synth
+
+    # Sign-off reads the slice's Liberty from build/slice/views, which the
+    # slice flow writes only once routed. Without it the early run leaves
+    # the slices' paths unjudged, so it gets the placed slice's views that
+    # top synthesis read.
+    if [ ! -f build/slice/views/smm_slice_slow.lib ] && [ -f build/top/slice_views/smm_slice_slow.lib ]; then
+        mkdir -p build/slice/views
+        cp build/top/slice_views/smm_slice.lef build/top/slice_views/smm_slice_*.lib build/slice/views/
+    fi
     step early_top verdict build/check/early_top.out \
         signoff run signoff/smm_top.toml -j 4 --early build/top/1_synth.v --out build/check/early_top
 ) &

@@ -223,6 +223,12 @@ Closed:
   drivers, each output's earliest and latest arrival, the SDC's load
   counted once and the resets' arcs without clock latency; `make
   top-views` compares them port by port with flat timing.
+- CI's early sign-off of the top gets the placed slice's Liberty views,
+  which top synthesis reads, in build/slice/views (tests/check.sh). Without
+  them sign-off found no slice Liberty there and left the slices' paths
+  unjudged; with them `make check` in a clean copy at this change timed
+  37,102 endpoints in the top's early run and matched every exception
+  (check: 9 passed, 0 failed, 338 s).
 
 Open:
 - `make top-views` fails on closure-12's hand-off: ports that reach a
@@ -242,9 +248,6 @@ Open:
   order hazard that made the top part between builds; every slice build
   compared so far repeated (closure-12's slice equals closure-8's,
   closure-10's and closure-11's).
-- CI's early sign-off of the top finds no slice Liberty in
-  build/slice/views, since CI builds the slice only through placement, so
-  the slice's paths are not judged there.
 - The top's ECO stage routes the whole top again (about 35 minutes at 10
   threads), since the router routes every net of a database read from
   disk.
