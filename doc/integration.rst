@@ -124,7 +124,15 @@ hand-off SDC does, and no ``-cell_check`` derate. The setup arcs of
 ``rst_n`` and ``aresetn`` hold no clock latency, because their constraint
 is ``set_max_delay -ignore_clock_latency``. The clock tree paths are
 nominal and leave out the driver's slew, which adds 6 to 18 ps at SS in
-flat timing.
+flat timing. ``VDD`` and ``VSS`` appear in the views as plain input pins
+of no capacitance, not as supply pins.
+
+The block's SDC is not a chip constraint for the view. Its budgets count
+from the register nearest the mean clock arrival, and in a netlist that
+holds the model that register is the model's own clock pin, so every
+budget moves by the clock latency (about 700 ps at SS). The chip times
+the top's ports from its own clocks at the block's clock pins, since every
+arc of the view counts from those pins.
 
 ``make top-views`` (tests/top_views.py) times the views in a wrapper under
 the ``func`` SDC and compares each port's setup and hold slack with flat
