@@ -717,9 +717,40 @@ the same build passed too (30 passed, lock group included), and ``make
 handoff`` wrote its 35 files. Since closure-11 was not one command to its
 end, closure-12 repeats it as the closure run.
 
-The slice's place and clock tree stages still call
-``optimize_mirroring``; every slice build compared so far repeated (table
-above), but the same order hazard stands there.
+The slice's stages called ``optimize_mirroring`` up to this point (see
+"Slice mirroring" below); every slice build compared repeated.
+
+Slice mirroring
+---------------
+
+The slice's place and clock tree stages now call the project's own
+mirroring step (flow/common/mirror.tcl), as the top's do, in place of
+``optimize_mirroring``. A slice build with that change (``make -C
+flow/slice views gds`` in a clean clone, 8 threads, then the slice's
+sign-off at 4 threads) was compared stage by stage with closure-12:
+
+==========================  ==============================================
+Stage                       Outputs against closure-12's
+==========================  ==============================================
+synthesis to global place   equal
+place                       ``place.odb``, ``place.def`` and the picture
+                            differ: 8,173 cells flipped against 8,175
+cts                         equal byte for byte, 11,650 cells flipped in
+                            each, wire length 284,768.3 to 281,712.2 um
+route to GDS and views      equal, views and GDS included
+==========================  ==============================================
+
+The clock tree stage legalizes and mirrors again after its repair and
+ends on the same database, so the slice's routed outputs, its committed
+views and the top built on them are those of release 1.0. Its sign-off::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    SIGNOFF PASS smm_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+with the same figures as closure-12's (setup +28.0 ps, hold +8.0 ps). The
+top's flow was not run on it, since its inputs from the slice are
+unchanged. The scratch build ran outside the working copy, so the lock
+group had no limits to compare.
 
 Flat timing's margin verdict on a bad input
 -------------------------------------------

@@ -64,3 +64,4 @@ closure-12,9ae7b5f,smm_slice,closure run: slice flow and sign-off PASS (29); eve
 closure-12,9ae7b5f,smm_top,closure run: make signoff from a clean checkout; SIGNOFF PASS at both levels (29 and 29); flat timing PASS (setup +34.5 ps; hold +8.0 ps at FF; skew 63.4 ps); every own check PASS; every stage equal to closure-11's,42.3 (SS),0,10.0 (FF),0,0,138482,3662,31467,closure_runs.rst
 release-1.0,9ae7b5f,smm_slice,signoff --release on closure-12's build: SIGNOFF PASS (30 passed; lock and rebuilt groups included),28.0 (SS),0,8.0 (FF),0,0,12198,4333,29326,release_1_0.rst
 release-1.0,9ae7b5f,smm_top,signoff --release on closure-12's build: SIGNOFF PASS (30 passed; lock group included); make handoff 38 files; make top-views FAIL at the ports into the slices (+38.9 ps hold at SS),42.3 (SS),0,10.0 (FF),0,0,138482,3662,31467,release_1_0.rst
+slice-mirror-1,ddae0d7,smm_slice,slice flow of ddae0d7 with the mirroring change committed after it (scratch clone): place stage differs from closure-12's; clock tree stage onward equal byte for byte; SIGNOFF PASS (29; rebuilt group passes),28.0 (SS),0,8.0 (FF),0,0,12198,4333,29326,closure_runs.rst

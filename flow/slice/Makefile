@@ -88,7 +88,7 @@ scan: global
 
 place: scan
 	$(STAGE) place --after scan --outputs place.odb place.def smm_slice.png \
-		--inputs place.tcl $(SDC_INPUTS) $(FLOW)/common/open.tcl -- \
+		--inputs place.tcl $(SDC_INPUTS) $(FLOW)/common/open.tcl $(FLOW)/common/mirror.tcl -- \
 		$(OPENROAD) place.tcl
 
 check: place
@@ -111,7 +111,7 @@ include $(BUILD)/corners.mk
 
 cts: place $(BUILD)/corners.mk
 	$(STAGE) cts --after place --outputs cts.odb cts_timing.txt \
-		--inputs cts.tcl $(SDC_INPUTS) $(FLOW)/common/open.tcl $(FLOW)/common/corners.tcl -- \
+		--inputs cts.tcl $(SDC_INPUTS) $(FLOW)/common/open.tcl $(FLOW)/common/mirror.tcl $(FLOW)/common/corners.tcl -- \
 		$(OPENROAD) cts.tcl
 
 route: cts

@@ -1,4 +1,5 @@
 source ../common/open.tcl
+source ../common/mirror.tcl
 source ../common/corners.tcl
 set build $::env(SLICE_BUILD)
 read_repair_corners $build place
@@ -605,7 +606,7 @@ report_port_skew
 
 repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 40 -verbose
 detailed_placement
-optimize_mirroring
+mirror_cells $block
 check_placement
 global_connect
 check_supplies $block

@@ -1,4 +1,5 @@
 source ../common/open.tcl
+source ../common/mirror.tcl
 set build $::env(SLICE_BUILD)
 read_stage $build scan
 set block [ord::get_db_block]
@@ -12,7 +13,7 @@ estimate_parasitics -placement
 
 repair_design
 detailed_placement
-optimize_mirroring
+mirror_cells $block
 check_placement
 global_connect
 check_supplies $block

@@ -229,6 +229,15 @@ Closed:
   unjudged; with them `make check` in a clean copy at this change timed
   37,102 endpoints in the top's early run and matched every exception
   (check: 9 passed, 0 failed, 338 s).
+- Slice mirroring (after release 1.0): the slice's place and clock tree
+  stages use the project's mirroring step too. A slice build with it
+  differs from closure-12's only in the place stage (8,173 cells flipped
+  against 8,175); its clock tree database and everything after it,
+  views and GDS included, equal closure-12's byte for byte, and its
+  sign-off passed
+  (29 passed; runs/closure_runs.rst, "Slice mirroring"). Release 1.0's
+  build therefore stands for the flow with this change from the clock
+  tree stage on.
 
 Open:
 - `make top-views` fails on closure-12's hand-off: ports that reach a
@@ -244,10 +253,6 @@ Open:
   views and the top flow's input, so it needs a new closure run. The
   top's own sign-off and flow read the slice boundaries through the same
   views; flat timing, which passes, is the measure there.
-- The slice's stages still call `optimize_mirroring`, which has the
-  order hazard that made the top part between builds; every slice build
-  compared so far repeated (closure-12's slice equals closure-8's,
-  closure-10's and closure-11's).
 - The top's ECO stage routes the whole top again (about 35 minutes at 10
   threads), since the router routes every net of a database read from
   disk.
