@@ -71,6 +71,12 @@ flat-timing:
 	$(MAKE) -C flow/top final
 	$(PYTHON) tests/flat_timing.py
 
+# the slice boundaries as the top's flow and sign-off read them through the
+# slice's Liberty views, against flat timing of the same netlists
+.PHONY: boundary-views
+boundary-views:
+	$(PYTHON) tests/boundary_views.py --jobs 2
+
 # proof of the functional-mode false path from the top's scan inputs
 scan-inputs:
 	$(MAKE) -C flow/slice final
@@ -96,6 +102,7 @@ FLAT_REPORT ?= build/flat/flat_timing.txt
 
 handoff:
 	$(MAKE) -C flow/slice views gds
+	$(PYTHON) tests/slice_views.py --jobs 2
 	$(MAKE) -C flow/top gds
 	$(MAKE) handoff-views
 
@@ -142,7 +149,13 @@ handoff-views: flat-report
 	$(PYTHON) flow/handoff/collect.py --flat-report $(FLAT_REPORT)
 
 # The top's Liberty views from the hand-off against flat timing, port by
-# port, in func mode at SS and FF
+# port, in both modes at SS, TT and FF
 .PHONY: top-views
 top-views:
 	$(PYTHON) tests/top_views.py --jobs 2
+
+# the slice's Liberty views against the slice's own timing, likewise
+.PHONY: slice-views
+slice-views:
+	$(MAKE) -C flow/slice views
+	$(PYTHON) tests/slice_views.py --jobs 2

@@ -35,6 +35,8 @@ STEPS = [
     ("scan-shift-slice", ["python3", "tests/scan_shift.py", "build/slice", "--database", "build/slice/final.odb",
                           "--out", "build/checks/scan_shift_slice"], ["slice-flow"], 1),
     ("top-flow", ["make", "--no-print-directory", "-C", "flow/top", "gds"], ["slice-flow"], 10),
+    # after the top's flow, which must not wait for it
+    ("slice-views", ["python3", "tests/slice_views.py", "--jobs", "2"], ["slice-flow"], 2),
     ("top-signoff", ["signoff", "run", "signoff/smm_top.toml", "-j", "8",
                      "--out", "build/signoff/smm_top"], ["top-flow"], 8),
     ("scan-shift-top", ["python3", "tests/scan_shift.py", "build/top", "--database", "build/top/final.odb",
@@ -42,6 +44,7 @@ STEPS = [
      ["top-flow"], 1),
     ("scan-inputs", ["python3", "tests/scan_inputs.py"], ["top-flow"], 1),
     ("flat-timing", ["python3", "tests/flat_timing.py", "--jobs", "2"], ["top-flow"], 2),
+    ("boundary-views", ["python3", "tests/boundary_views.py", "--jobs", "2"], ["flat-timing"], 2),
     ("design-figures", ["python3", "tests/design_figures.py"], ["top-flow"], 1),
 ]
 

@@ -13,6 +13,8 @@ TESTS = ROOT / "tests"
 SLICES = [f"u_slice{k}" for k in range(8)]
 MODES = {"func": "constraints/smm_top_func.sdc", "shift": "constraints/smm_top_shift.sdc"}
 CORNERS = {"slow": "SS", "fast": "FF"}
+# typical is not part of the flat run, but other checks time it flat
+KIT_CORNERS = dict(CORNERS, typical="TT")
 # the platform's files by group; the kit holds a later SIMPLE RVT FF file that the flow does not use
 LIBRARY_GROUPS = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
 THRESHOLDS = ("LVT", "RVT", "SLVT")
@@ -60,7 +62,7 @@ def liberty(kit, corner):
     files = []
     for threshold in THRESHOLDS:
         for group, date in LIBRARY_GROUPS.items():
-            found = sorted((kit / "lib" / "NLDM").glob(f"asap7sc7p5t_{group}_{threshold}_{CORNERS[corner]}_nldm_{date}.lib*"))
+            found = sorted((kit / "lib" / "NLDM").glob(f"asap7sc7p5t_{group}_{threshold}_{KIT_CORNERS[corner]}_nldm_{date}.lib*"))
             if len(found) != 1:
                 raise Failure(f"expected one {group} {threshold} {corner} Liberty file, found {len(found)}")
             files.append(found[0])
@@ -158,18 +160,19 @@ def fits(kind, field):
         return False
 
 
-def parse(figures):
+def parse(figures, kinds=RECORDS):
     records = []
     for number, line in enumerate(figures.read_text().splitlines(), 1):
         fields = line.split("\t") if line else [""]
-        shapes = RECORDS.get(fields[0], ())
+        shapes = kinds.get(fields[0], ())
         if not any(len(shape) == len(fields) - 1 and all(map(fits, shape, fields[1:])) for shape in shapes):
             raise Failure(f"unparsed line {number} of {shown(figures)}: {line}")
         records.append(fields)
     return records
 
 
-def session(mode, corner, netlists, parasitics, kit, out, timeout):
+# after: Tcl lines that another check runs at the end of the session
+def session(mode, corner, netlists, parasitics, kit, out, timeout, after=()):
     folder = out / f"{mode}_{corner}"
     folder.mkdir(parents=True, exist_ok=True)
     figures = folder / "figures.txt"
@@ -187,6 +190,7 @@ def session(mode, corner, netlists, parasitics, kit, out, timeout):
         f"set out {{{folder}}}",
         f"source {{{TESTS / 'flat_timing.tcl'}}}",
         f"source {{{TESTS / 'clock_skew.tcl'}}}",
+        *after,
         "record done",
         "close $figures",
         ""]))

@@ -5,6 +5,21 @@ proc corner_libraries {corner} {
   return [concat $::env([dict get $lists $corner]) $::env(ADDITIONAL_LIBS)]
 }
 
+# A level with hardened blocks names each block's late view, which times
+# setup, and its early view, which times hold (block_views in its corners
+# script).
+proc read_corner_libraries {corner args} {
+  foreach lib [corner_libraries $corner] {
+    read_liberty {*}$args $lib
+  }
+  if {[llength [info procs block_views]] > 0} {
+    foreach {late early} [block_views $corner] {
+      read_liberty {*}$args -max $late
+      read_liberty {*}$args -min $early
+    }
+  }
+}
+
 proc read_lefs {} {
   source $::env(PLATFORM_TCL)
   read_lef $::env(TECH_LEF)
@@ -19,9 +34,7 @@ proc read_repair_corners {build name} {
   read_lefs
   define_corners slow fast
   foreach corner {slow fast} {
-    foreach lib [corner_libraries $corner] {
-      read_liberty -corner $corner $lib
-    }
+    read_corner_libraries $corner -corner $corner
   }
   read_db $build/$name.odb
 }
@@ -29,9 +42,7 @@ proc read_repair_corners {build name} {
 # one corner alone, for views and sign-off figures
 proc read_one_corner {build name corner} {
   read_lefs
-  foreach lib [corner_libraries $corner] {
-    read_liberty $lib
-  }
+  read_corner_libraries $corner
   read_db $build/$name.odb
 }
 

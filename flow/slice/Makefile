@@ -154,17 +154,18 @@ gds: final
 			-rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
 			-r $(FLOW_HOME)/util/def2stream.py"
 
-# Timing views, one corner a session, from a copy of the constraints
-# without set_driving_cell; the abstract comes with the slow one.
+# Timing views, late and early, one corner a session, from a copy of the
+# constraints without set_driving_cell; the abstract comes with the slow one.
 VIEW_CORNERS := slow typical fast
-VIEWS := smm_slice.lef smm_slice.v $(foreach corner,$(VIEW_CORNERS),smm_slice_$(corner).lib smm_slice_$(corner).spef)
+VIEWS := smm_slice.lef smm_slice.v \
+	$(foreach corner,$(VIEW_CORNERS),smm_slice_$(corner).lib smm_slice_$(corner)_early.lib smm_slice_$(corner).spef)
 
 views: final
 	mkdir -p $(BUILD)/views/constraints
 	cp $(SDC) $(BUILD)/views/constraints/
 	sed '/set_driving_cell/d' $(dir $(SDC))smm_slice_common.tcl > $(BUILD)/views/constraints/smm_slice_common.tcl
 	$(STAGE) views --after final --outputs $(addprefix views/,$(VIEWS)) \
-		--inputs views.tcl $(SDC_INPUTS) $(FLOW)/common/open.tcl $(FLOW)/common/corners.tcl -- \
+		--inputs views.tcl $(SDC_INPUTS) $(FLOW)/common/open.tcl $(FLOW)/common/corners.tcl $(FLOW)/common/views.tcl -- \
 		sh -c "cp $(BUILD)/final.v $(BUILD)/views/smm_slice.v && \
 		for corner in $(VIEW_CORNERS); do \
 			VIEW_CORNER=\$$corner $(OPENROAD) views.tcl > $(BUILD)/logs/views_\$$corner.log 2>&1 || exit 1; \

@@ -1,5 +1,6 @@
 source ../common/open.tcl
 source ../common/corners.tcl
+source ../common/views.tcl
 set build $::env(SLICE_BUILD)
 set views $build/views
 set corner $::env(VIEW_CORNER)
@@ -23,8 +24,12 @@ report_port_skew
 report_checks -path_delay min_max -group_path_count 5 -format full_clock_expanded \
   -fields {fanout capacitance slew} > $views/smm_slice_$corner.timing.txt
 
+# boundary timing model, then the late and early views
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name smm_slice_$corner -cell_name smm_slice $views/smm_slice_$corner.lib
+set late_view $views/smm_slice_$corner.lib
+write_timing_model -library_name smm_slice_$corner -cell_name smm_slice $late_view
+views::write $late_view $late_view $views/smm_slice_${corner}_early.lib smm_slice_$corner \
+  ../../constraints/smm_slice_common.tcl {} {}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/smm_slice.lef
 }

@@ -21,7 +21,7 @@ SLICE_VIEWS ?= $(ROOT)/build/slice/views
 else
 SLICE_VIEWS ?= $(BUILD)/slice_views
 endif
-SLICE_VIEW_NAMES := smm_slice.lef smm_slice_slow.lib smm_slice_typical.lib smm_slice_fast.lib
+SLICE_VIEW_NAMES := smm_slice.lef $(foreach corner,slow typical fast,smm_slice_$(corner).lib smm_slice_$(corner)_early.lib)
 SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_NAMES))
 SLICE_CONSTRAINTS := $(addprefix $(ROOT)/constraints/,smm_slice_func.sdc smm_slice_common.tcl)
 
@@ -68,7 +68,7 @@ ifeq ($(SLICE_VIEWS),$(BUILD)/slice_views)
 	cp $(ROOT)/constraints/smm_slice_func.sdc $(BUILD)/slice_views/constraints/
 	sed '/set_driving_cell/d' $(ROOT)/constraints/smm_slice_common.tcl > $(BUILD)/slice_views/constraints/smm_slice_common.tcl
 	$(STAGE) 0_slice_views --outputs $(addprefix slice_views/,$(SLICE_VIEW_NAMES)) \
-		--inputs slice_views.tcl $(SLICE_PLACED) $(SLICE_CONSTRAINTS) --setting "$(TOOLS)" -- \
+		--inputs slice_views.tcl $(FLOW)/common/views.tcl $(SLICE_PLACED) $(SLICE_CONSTRAINTS) --setting "$(TOOLS)" -- \
 		sh -c "for corner in slow typical fast; do \
 		env SLICE_PLACED=$(SLICE_PLACED) VIEW_DIR=$(BUILD)/slice_views VIEW_CORNER=\$$corner $(OPENROAD) slice_views.tcl || exit 1; \
 		done"

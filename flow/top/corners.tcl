@@ -1,18 +1,17 @@
 source ../common/corners.tcl
 source ../common/hold.tcl
 
-# The slice's fast view reads hold at the slice's inputs better than flat
-# timing of the same netlists does: its hold arcs are shorter than the slice's
-# own worst path to the pin (export_data[18] of the slice of commit 837a106:
-# 102.8 ps in the view, where the path reads 187.4 ps of clock latency at the
-# late derate plus 4.95 ps of library hold, less 76.3 ps of data, 116.0 ps).
-# On closure-6's routed top the gap at the export and retire inputs of all
-# eight instances was 12.5 to 15.0 ps, with that slice and with closure-6's
-# own (u_slice6 export inputs: 17.97 ps at the top against 3.0 ps flat, and
-# 19.87 against 5.6). Paths into the slice's inputs are therefore padded and
-# judged 16 ps above the top's own margins (flow/common/hold.tcl,
-# flow/common/margins.tcl).
-set ::block_pin_hold_allowance 16
+# The flow reads the slice's late view for setup and its early view for
+# hold. On closure-12's routed top with the views of this flow, hold at the
+# slice pins read at most 8.9 ps better than flat timing of the same
+# netlists (u_slice2/export_data[25], shift at SS; make boundary-views),
+# most of it the port budgets' reference register (9.4 ps earlier at the
+# top alone), and at most 8.4 ps from a slice output (u_slice7/wb_out_data).
+# Paths into the slice's inputs and paths that a slice launches are
+# therefore padded and judged 9 ps above the top's own margins
+# (flow/common/hold.tcl, flow/common/margins.tcl). The slice's previous
+# views read up to 67 ps better and took 16 ps.
+set ::block_pin_hold_allowance 9
 
 # An input port's budget counts from the register nearest the mean clock
 # arrival. The top alone leaves the slices' registers out of that mean and
@@ -26,12 +25,16 @@ set ::block_pin_hold_allowance 16
 # above the top's own margins.
 set ::port_hold_allowance 8
 
-# The slice has a view for each corner. The SRAM's typical view is read too,
-# since the constraints derate it by name although the top holds none.
+# The SRAM's typical view is read too, since the constraints derate it by
+# name although the top holds none.
 proc corner_libraries {corner} {
   set lists {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES}
-  return [concat $::env([dict get $lists $corner]) $::env(SLICE_VIEWS)/smm_slice_$corner.lib \
-    $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib]
+  return [concat $::env([dict get $lists $corner]) $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib]
+}
+
+# the slice's late and early view at each corner
+proc block_views {corner} {
+  return [list $::env(SLICE_VIEWS)/smm_slice_$corner.lib $::env(SLICE_VIEWS)/smm_slice_${corner}_early.lib]
 }
 
 # The flow times the scan paths together with the functional ones, so that

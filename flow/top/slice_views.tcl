@@ -1,4 +1,5 @@
 set_thread_count $::env(FLOW_THREADS)
+source ../common/views.tcl
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -26,7 +27,17 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-write_timing_model -library_name smm_slice_$corner -cell_name smm_slice $views/smm_slice_$corner.lib
+# Before its clock tree the slice has no insertion delay and no clock
+# slew to speak of, so the model stands as both views.
+set_clock_latency -source 0 [all_clocks]
+set late_view $views/smm_slice_$corner.lib
+write_timing_model -library_name smm_slice_$corner -cell_name smm_slice $late_view
+if {[info exists ::clock_tree_built]} {
+  views::write $late_view $late_view $views/smm_slice_${corner}_early.lib smm_slice_$corner \
+    ../../constraints/smm_slice_common.tcl {} {}
+} else {
+  views::copy_model $late_view $late_view $views/smm_slice_${corner}_early.lib smm_slice_$corner
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/smm_slice.lef
 }
