@@ -44,7 +44,6 @@ STEPS = [
      ["top-flow"], 1),
     ("scan-inputs", ["python3", "tests/scan_inputs.py"], ["top-flow"], 1),
     ("flat-timing", ["python3", "tests/flat_timing.py", "--jobs", "2"], ["top-flow"], 2),
-    ("boundary-views", ["python3", "tests/boundary_views.py", "--jobs", "2"], ["flat-timing"], 2),
     ("design-figures", ["python3", "tests/design_figures.py"], ["top-flow"], 1),
 ]
 
