@@ -123,6 +123,9 @@ ifeq ($(MAKECMDGOALS),handoff-views)
 include build/top/platform.mk build/top/corners.mk
 endif
 
+# The views keep the setup arcs of scan_in[7:0], which the func SDC drops
+# (the shift mode times them), so the model is written without that
+# false path and the chip's func constraints set it again.
 # The top's timing models, one corner a session, and its abstract are
 # written here, each corner as a late view (read_liberty -max) and an early
 # one (_early, read_liberty -min). collect.py then gathers and checks the
@@ -138,7 +141,10 @@ handoff-views: export MODEL_SDC := $(abspath $(HANDOFF)/work/constraints/smm_top
 handoff-views: flat-report
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/smm_top $(HANDOFF)/work/constraints
-	cp constraints/smm_top_func.sdc $(HANDOFF)/work/constraints/
+	sed '/^set_false_path -setup -from \[get_ports {scan_in/d' constraints/smm_top_func.sdc \
+		> $(HANDOFF)/work/constraints/smm_top_func.sdc
+	test $$(grep -c '^set_false_path' constraints/smm_top_func.sdc) -eq \
+		$$(( $$(grep -c '^set_false_path' $(HANDOFF)/work/constraints/smm_top_func.sdc) + 1 ))
 	sed '/set_driving_cell/d' constraints/smm_top_common.tcl > $(HANDOFF)/work/constraints/smm_top_common.tcl
 	for corner in $(TOP_VIEW_CORNERS); do \
 		log=$(abspath $(HANDOFF))/work/smm_top_$$corner.log; \

@@ -469,19 +469,22 @@ constraints pick from the parasitics present when they are read. Its first
 run, on the extraction of slice build 8, failed the hold margin at SS
 (+0.8 ps) and the clock slew margin (57.8 ps).
 
-The top times the slices through their Liberty views, whose hold arcs at
-the slice's inputs are shorter than the slice's own worst path to the pin.
-On closure-6's routed top, hold into the export and retire inputs of all
-eight instances read 12.5 to 15.0 ps better at the top than in flat timing
-of the same netlists, and flat timing missed the +5 ps margin there
-(+4.96 ps in shift at FF). The top therefore pads and judges every path into
-a slice input pin, and every path that a slice launches (judged at the
-slice's clock pin), to its own margin plus an allowance of 16 ps (the
-largest gap seen, rounded up): its ECO stage fails when such a path has
-under +21 ps of hold at SS or FF. The launched paths need it too: on
-closure-6, hold from the slices' ``stat_*`` outputs read +35.7 ps at the
-top and +22.9 ps flat. On closure-6's top with the closure-6 views, that
-check fails at +19.9 ps (``u_slice6/export_data[339]``, ``func`` at FF).
+The top's flow times the slices through their late and early Liberty
+views (see Timing views below). Measured on closure-12's routed top with
+those views (``make boundary-views``), hold at the slice pins read at most
+8.8 ps better than flat timing of the same netlists, at
+``u_slice6/export_data[318]`` in ``shift`` at SS, and at most 8.4 ps on paths
+that a slice launches (``u_slice7/wb_out_data[157]``). Most of the first
+figure is the reference register of the port budgets, whose early arrival
+at SS is 9.4 ps later at the top alone than in flat timing. The top
+therefore pads and judges every path into a slice input pin, and every
+path that a slice launches (judged at the slice's clock pin), to its own
+margin plus an allowance of 9 ps (the largest gap, rounded up): its ECO
+stage fails when such a path has under +14 ps of hold at SS or FF. The
+slice's earlier views, written without derates on their checks and with
+the latest output arrival alone, read hold up to 67.3 ps better than flat
+timing at the same pins, and the allowance was 16 ps then (closure-6:
++4.96 ps flat in ``shift`` at FF, under the +5 ps margin).
 
 Input port budgets count from the register nearest the mean clock arrival,
 and the top alone leaves the slices' registers out of that mean, which flat
@@ -496,6 +499,61 @@ such a path has under +13 ps of hold. On closure-8's top that check fails
 at +7.1 ps (``func`` at FF). Where the port's net has no setup room for a
 pad (``wb_in_valid[0]`` also feeds a clock gate's enable, 44.3 ps of setup
 slack at SS), the register short of hold is padded at its own pin.
+
+Timing views
+~~~~~~~~~~~~
+
+Each level is handed off with a late and an early Liberty view at SS, TT
+and FF. Both are OpenROAD's timing model of the ``func`` constraints,
+rewritten by flow/common/views.tcl with the constraints' derates and
+driving cell (less the driver's own delay), the SDC's load counted once,
+and the clock tree paths as the whole insertion delay with the driver's
+slew. Each setup and hold arc is a table over the slew at the data pin,
+from 5 to 320 ps. The model's own arcs are scalars found at one slew, and
+a slice input behind a long top wire, where the slew is far above that of
+the SDC's ``BUFx2``, then read setup up to 87 ps better than flat timing
+(``alloc_data[126]``, whose first cell is a hold buffer). The late view gives each output
+its latest arrival and is read with ``read_liberty -max``. The early view
+gives the earliest and is read with ``read_liberty -min``. The two differ
+in nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Consumer
+     - Slice views read
+     - Reason
+   * - Top synthesis
+     - late view at SS
+     - Synthesis maps for setup at SS alone.
+   * - Top flow, placement and global routing
+     - late view at SS
+     - Setup at SS steers placement. Hold is repaired after the clock tree.
+   * - Top flow, clock tree to ECO
+     - late and early view at SS and FF
+     - Repairs and the closure margins see each output's latest and
+       earliest arrival, as flat timing does.
+   * - Top sign-off
+     - late view at SS and TT, early view at FF
+     - The command takes one Liberty a corner for a hardened block. Setup
+       is the target at SS and hold at FF.
+   * - Chip integration
+     - late and early view at every corner
+     - As the top's flow.
+
+With one view a corner, the top's sign-off reads hold at SS and setup at
+FF on the other view's outputs. On closure-12's top that reading was up to
+34.4 ps better than flat timing for hold at SS (``u_slice7/wb_out_data``)
+and 15.8 ps for setup at FF (``wb_out_data`` into the next slice). Flat
+timing times both. The flow's reading was within 6.3 ps of flat timing
+for setup at every slice pin.
+
+``make slice-views`` compares each slice view with the slice's own timing
+of its routed netlist and parasitics, port by port, setup on the late view
+and hold on the early view, in both modes at SS, TT and FF, and fails when
+a view reads any port more than 5 ps better. ``make top-views`` compares
+the top's views with flat timing in the same way.
 
 Verification
 ------------

@@ -3,16 +3,24 @@
 # set aside, with no driver at the ports, with each output arc from the
 # latest arrival alone, which also counts the SDC's set_load twice (about
 # 26 ps at SS), and with each clock's tree path up to the sinks of this
-# level only. The late view (read_liberty -max) and the early view
-# (read_liberty -min) are both rewritten with the port figures found here:
-# first as the model was written, then with the constraints' drivers, then
-# with their derates too.
+# level only. Its setup and hold arcs are scalars, found at one slew. The
+# late view (read_liberty -max) and the early view (read_liberty -min) are
+# both rewritten with the port figures found here: first as the model was
+# written, then at a range of slews at the data inputs, then with the
+# constraints' drivers, then with their derates too.
 namespace eval views {
   variable pins {}
   variable undriven {}
   variable nominal {}
   variable derated {}
   variable resets {}
+  variable swept {}
+
+  # Slews at a data pin (ps) that the setup and hold arcs are written at.
+  # A scalar arc holds the constraint at the SDC driver's slew alone, and
+  # a slice input behind a long top wire read setup up to 87 ps better
+  # than flat timing at SS (alloc_data[126] into a hold buffer).
+  variable slews {5 10 20 40 80 160 320}
 }
 
 # whole clock latency by clock and edge, min and max, without the derates,
@@ -135,14 +143,18 @@ proc views::port_figures {ports} {
   return $figures
 }
 
-# one kind of command from the level's constraints, run again
-proc views::repeat_constraints {constraints command} {
+# one kind of command from the level's constraints, run again, on the
+# given ports in place of all inputs where they are given
+proc views::repeat_constraints {constraints command {ports ""}} {
   set file [open $constraints]
   set lines [split [read $file] "\n"]
   close $file
   set found 0
   foreach line $lines {
     if {[string match "$command *" $line]} {
+      if {$ports ne "" && ![regsub {\[all_inputs\]$} $line "\[get_ports {$ports}\]" line]} {
+        error "$command in $constraints is not on all inputs: $line"
+      }
       uplevel #0 $line
       incr found
     }
@@ -174,9 +186,8 @@ proc views::driver_delay {figures clock field} {
 # arrival from the model's conditions to the derated ones with drivers,
 # and its clock port's driver delay is taken out. A reset bound by
 # set_max_delay 0 gets minus its slack and arrival.
-proc views::margin {kind port rf written clock} {
+proc views::margin {kind port rf written clock derated} {
   variable undriven
-  variable derated
   variable resets
   if {[dict exists $resets $port]} {
     if {$kind ne "setup"} {
@@ -211,6 +222,9 @@ proc views::at_load {loads values load} {
 # clock port's driver delay.
 proc views::rewrite {model late_view early_view library} {
   variable nominal
+  variable slews
+  variable swept
+  variable resets
   set file [open $model]
   set lines [split [read -nonewline $file] "\n"]
   close $file
@@ -223,6 +237,12 @@ proc views::rewrite {model late_view early_view library} {
     if {[regexp {^library \(\w+\) \{$} $line]} {
       set late_line "library ($library) \{"
       set early_line "library (${library}_early) \{"
+    } elseif {[regexp {^(\s*)lu_table_template\(template_1\) \{$} $line -> indent]} {
+      set template [join [list "${indent}lu_table_template(check_slew) \{" \
+        "$indent  variable_1 : constrained_pin_transition;" \
+        "$indent  index_1(\"[join $slews ", "]\");" "$indent\}" $line] "\n"]
+      set late_line $template
+      set early_line $template
     } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set type ""
       set table ""
@@ -230,7 +250,14 @@ proc views::rewrite {model late_view early_view library} {
     } elseif {[regexp {^\s*related_pin : "(\w+)";} $line -> clock]} {
     } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
       set table ""
-    } elseif {[regexp {^\s*(\w+)\(\w+\) \{$} $line -> table]} {
+    } elseif {[regexp {^(\s*)(\w+)\((\w+)\) \{$} $line -> indent table shape]} {
+      if {$type in {setup_rising hold_rising} && ![dict exists $resets $pin]} {
+        if {$shape ne "scalar"} {
+          error "$model: pin $pin has a $type $table table over $shape, not a scalar"
+        }
+        set late_line "$indent$table\(check_slew) \{"
+        set early_line $late_line
+      }
     } elseif {[regexp {^\s*index_1\("([^"]+)"\);$} $line -> index]} {
       set loads [split [string map {" " ""} $index] ","]
     } elseif {[regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head text tail]} {
@@ -238,9 +265,18 @@ proc views::rewrite {model late_view early_view library} {
       set rf [lindex [split $table _] [expr {[string match cell_* $table] ? 1 : 0}]]
       if {$type in {setup_rising hold_rising} && $table in {rise_constraint fall_constraint}} {
         set kind [string map {_rising ""} $type]
-        set value [format %.5f [margin $kind $pin $rf [lindex $values 0] $clock]]
-        dict lappend moved $kind [expr {$value - [lindex $values 0]}]
-        set late_line "$head$value$tail"
+        set written [lindex $values 0]
+        if {[dict exists $resets $pin]} {
+          set table_values [format %.5f [margin $kind $pin $rf $written $clock {}]]
+          set late_line "$head$table_values$tail"
+        } else {
+          set table_values [lmap slew $slews {format %.5f [margin $kind $pin $rf $written $clock [dict get $swept $slew]]}]
+          regexp {^\s*} $head indent
+          set late_line "${indent}index_1(\"[join $slews ", "]\");\n$head[join $table_values ,]$tail"
+        }
+        foreach value $table_values {
+          dict lappend moved $kind [expr {$value - $written}]
+        }
         set early_line $late_line
       } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall}} {
         set load [expr {$capacitance + [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $pin] max]]}]
@@ -294,6 +330,19 @@ proc views::write {model late_view early_view library constraints block_clocks r
   unset_timing_derate
   set model_latencies [clock_latencies]
   set undriven [port_figures $ports]
+
+  # The checks are found at each slew at the data inputs, derated, with
+  # the constraints' driver at the clock ports.
+  variable slews
+  variable swept {}
+  set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+  repeat_constraints $constraints set_driving_cell $clock_ports
+  repeat_constraints $constraints set_timing_derate
+  foreach slew $slews {
+    set_input_transition $slew [get_ports $data_inputs]
+    dict set swept $slew [port_figures $ports]
+  }
+  unset_timing_derate
 
   # The SDC's drivers give every data and clock port a slew, worth 6 to
   # 18 ps of clock latency at SS, which the figures must hold. The driver's

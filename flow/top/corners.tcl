@@ -3,8 +3,8 @@ source ../common/hold.tcl
 
 # The flow reads the slice's late view for setup and its early view for
 # hold. On closure-12's routed top with the views of this flow, hold at the
-# slice pins read at most 8.9 ps better than flat timing of the same
-# netlists (u_slice2/export_data[25], shift at SS; make boundary-views),
+# slice pins read at most 8.8 ps better than flat timing of the same
+# netlists (u_slice6/export_data[318], shift at SS; make boundary-views),
 # most of it the port budgets' reference register (9.4 ps earlier at the
 # top alone), and at most 8.4 ps from a slice output (u_slice7/wb_out_data).
 # Paths into the slice's inputs and paths that a slice launches are

@@ -15,10 +15,11 @@ extraction):
 | smm_slice_fast.lib, smm_slice_fast_early.lib | late and early view at FF (0.77 V, 0 C) |
 
 Each view is OpenROAD's timing model of the func constraints, rewritten
-with the constraints' derates and driver on its setup and hold arcs, the
-load counted once, and each output's latest (late view) or earliest (early
-view) arrival. The late and early views of a corner differ only in their
-clock-to-output arcs.
+with the constraints' derates and driver, its setup and hold arcs as
+tables over the slew at the data pin (5 to 320 ps), the load counted once,
+and each output's latest (late view) or earliest (early view) arrival. The
+late and early views of a corner differ only in their clock-to-output
+arcs.
 
 Sign-off's rebuilt group (`[[rebuilt]]` in signoff/smm_slice.toml)
 compares each file with the one just built, so a slice build that no longer
