@@ -56,9 +56,9 @@ committed; ``make handoff`` builds them again from a clean checkout.
      - one
      - Outline, pin shapes and obstructions.
    * - Liberty
-     - SS, TT and FF, the top's twice
-     - Timing model of the level, written from its ``func`` constraints.
-       The top's early views serve min analysis.
+     - SS, TT and FF, each twice
+     - Timing model of the level, written from its ``func`` constraints,
+       as a late view for max analysis and an early view for min analysis.
    * - Gate netlist
      - one
      - Verilog of the final database without fill and tap cells. The top's
@@ -83,49 +83,52 @@ layer and the supply straps on M6 from M7 above. The top abstract is
 written in the same way, and the block uses every layer up to M9, so chip
 wiring must route around it.
 
-Each Liberty view is written in an OpenROAD session of its own, one corner
-a session, from a copy of the ``func`` constraints without
-``set_driving_cell`` (the model would otherwise count the driving cell
-into every arc from the clock port) and with the source latency at zero.
-The ``clk`` pin carries the level's insertion delay as a minimum and a
-maximum clock tree path. Every other input has setup and hold arcs to
-``clk``, and every output a clock-to-output arc. ``scan_en``, which the
+Each level has two Liberty views at each corner, written in an OpenROAD
+session of its own, one corner a session, from a copy of the ``func``
+constraints without ``set_driving_cell`` (the model would otherwise count
+the driving cell into every arc from the clock port) and with the source
+latency at zero. ``<level>_<corner>.lib`` is the late view, read with
+``read_liberty -max``, and ``<level>_<corner>_early.lib`` is the early view,
+read with ``read_liberty -min``. OpenSTA then takes setup checks and the
+latest output arrival from the first, and hold checks and the earliest
+output arrival from the second. The ``clk`` pin carries the level's
+insertion delay as a minimum and a maximum clock tree path. Every other
+input has setup and hold arcs to ``clk`` (the top's AXI inputs to
+``aclk``), and every output a clock-to-output arc. ``scan_en``, which the
 ``func`` mode holds at 0, and the five unread bits ``export_data[11:7]``
-have no arcs. No view is written for the ``shift`` mode. The top's model
-times its slices through the slice views, as the top's sign-off does.
+of the slice have no arcs. The top's views keep the setup arcs of
+``scan_in[7:0]``, which the ``shift`` mode times, so the chip's ``func``
+constraints must set the false path on them that the block's own do.
 
-In the top's views, the clock tree paths of ``clk`` and ``aclk`` are the
-whole latency from the port to the clock's sinks, a slice's own insertion
-delay included, without derates (flow/handoff/top_views.tcl). OpenROAD's
+OpenROAD's model writer sets the derates aside, gives the ports no driver,
+writes each check at one slew, writes each clocked output from its latest
+arrival alone and counts the SDC's load twice, so flow/common/views.tcl
+rewrites every arc from the port figures of the same session. Both views
+hold the same setup and hold arcs. They carry the constraints' derates, the
+slew of the ``BUFx2`` driver at the clock ports less the driver's own
+delay, since the consumer counts its driver itself, and they are tables
+over the slew at the data pin from 5 to 320 ps. The clock-to-output arcs
+hold the nominal latest (late view) and earliest (early view) arrival at
+the port's load with the SDC's 10 fF. Integration must therefore apply the
+chip's cell and net derates to the model, as the hand-off SDC does, and no
+``-cell_check`` derate. The setup arcs of the top's ``rst_n`` and
+``aresetn`` hold no clock latency, because their constraint is
+``set_max_delay -ignore_clock_latency``. ``VDD`` and ``VSS`` appear in the
+views as plain input pins of no capacitance, not as supply pins.
+
+The clock tree paths are the whole latency from the clock port to the
+clock's sinks without derates, with the driver's slew and without its
+delay. At the top a slice's own insertion delay is included. OpenROAD's
 model writer gives only the clock network's part of the latency to the
-sink whose whole latency is the least or the most; where that sink is a
-slice's clock pin, the slice's insertion delay is left out. On closure-12's
-top, ``clk``'s largest clock tree path then read 446.7 ps at SS and
-346.8 ps at TT, both at a slice pin. Written whole, ``clk`` spans 677.5 to
-758.2 ps at SS, 515.1 to 580.8 ps at TT and 420.7 to 479.8 ps at FF
-(rising edge). For ``aclk``, which reaches no slice, the two agree, and
-the step fails if they do not.
+sink whose whole latency is the least or the most, and where that sink is
+a slice's clock pin, the slice's insertion delay is left out. For
+``aclk``, which reaches no slice, the writer's figure and the latency
+without a driver agree, and the step fails if they do not.
 
-The top has two views at each corner. ``smm_top_<corner>.lib`` is read
-with ``read_liberty -max`` and ``smm_top_<corner>_early.lib`` with
-``read_liberty -min``. OpenSTA then takes setup checks and the latest
-output arrival from the first, and hold checks and the earliest output
-arrival from the second. OpenROAD's model writer sets the derates aside,
-gives the ports no driver, writes each clocked output from its latest
-arrival alone and counts the SDC's load twice, so flow/handoff/top_views.tcl
-rewrites its arcs from the port figures of the same session. Both views
-hold the same setup and hold arcs, which carry the constraints' derates
-and the slew of their ``BUFx2`` driver at the data and clock ports, less
-the driver's own delay, since the consumer counts its driver itself. The
-clock-to-output arcs hold the nominal latest (late view) and earliest
-(early view) arrival at the port's load with the SDC's 10 fF. Integration
-must therefore apply the chip's cell and net derates to the model, as the
-hand-off SDC does, and no ``-cell_check`` derate. The setup arcs of
-``rst_n`` and ``aresetn`` hold no clock latency, because their constraint
-is ``set_max_delay -ignore_clock_latency``. The clock tree paths are
-nominal and leave out the driver's slew, which adds 6 to 18 ps at SS in
-flat timing. ``VDD`` and ``VSS`` appear in the views as plain input pins
-of no capacitance, not as supply pins.
+The top's flow and chip integration read both views of the slice. The
+top's sign-off reads one Liberty a corner for a hardened block: the late
+view at SS and TT and the early view at FF (Jejunum-SMM specification,
+Timing views).
 
 The block's SDC is not a chip constraint for the view. Its budgets count
 from the register nearest the mean clock arrival, and in a netlist that
@@ -564,14 +567,13 @@ reference registers: on closure-8, hold from ``wb_in_valid[0]`` read
 reference. The top's flow therefore pads paths from its input ports 8 ps
 above its own margins.
 
-The slice's Liberty views read hold at the slice's inputs better than flat
-timing does: on closure-6's top, hold into the export and retire inputs of
-all eight instances was 12.5 to 15.0 ps better on the views. Their hold
-arcs are shorter than the slice's own worst path to the pin
-(``export_data[18]``: 102.8 ps in the fast view, 116.0 ps on the path). The
-top's flow pads paths into slice inputs 16 ps above its own margin for that
-reason. The same difference reaches the top's views at the ports that
-lead into a slice (see Hand-off views).
+The top's flow reads each slice through its late and early views.
+``make boundary-views`` (tests/boundary_views.py) times the top's routed
+netlist through the slice views, as the flow and as sign-off read them,
+and compares the slack through every slice pin with flat timing. The top's
+flow pads paths into slice inputs, and paths that a slice launches, 9 ps
+above its own hold margin for the gap that it finds (Jejunum-SMM
+specification, Closure margins).
 
 Worst boundary slack of each instance over both modes and both corners, in
 closure-12. For every instance the worst setup is in the ``func`` mode at

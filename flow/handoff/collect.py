@@ -70,7 +70,8 @@ def build_views():
              ("smm_top/smm_top.gds", "top/final.gds", "top", "8_gds"),
              ("smm_top/smm_top.v", "top/final.v", "top", "7_final")]
     for corner in CORNERS:
-        views.append((f"smm_slice/smm_slice_{corner}.lib", f"slice/views/smm_slice_{corner}.lib", "slice", "views"))
+        for view in (corner, f"{corner}_early"):
+            views.append((f"smm_slice/smm_slice_{view}.lib", f"slice/views/smm_slice_{view}.lib", "slice", "views"))
         views.append((f"smm_slice/smm_slice_{corner}.spef", f"slice/views/smm_slice_{corner}.spef", "slice", "views"))
         # ASAP7 has one extraction rule set, so every corner gets the final stage's one SPEF
         views.append((f"smm_top/smm_top_{corner}.spef", "top/final.spef", "top", "7_final"))
