@@ -752,6 +752,66 @@ top's flow was not run on it, since its inputs from the slice are
 unchanged. The scratch build ran outside the working copy, so the lock
 group had no limits to compare.
 
+Slice views against the layout
+------------------------------
+
+The slice's Liberty views were rewritten as the top's are (commit
+d6a6e6e), and then given setup and hold arcs over the data pin's slew
+(commit b8b89d4). Each step was measured on closure-12's routed databases
+(the slice from slice-mirror-1, equal from the clock tree stage on) with
+the two new checks. ``make slice-views`` compares each view with the
+slice's own timing, ``make boundary-views`` times closure-12's top through
+the views as the top's flow reads them (late view -max, early view -min)
+and compares every slice pin with flat timing. Most optimistic figure,
+view or reading less layout, in ps:
+
+=========================  ==============  ===========  ===========  ===========
+Views                      slice-views     boundary     boundary     boundary
+                                           setup        hold         hold from
+                                           into slice   into slice   a slice
+=========================  ==============  ===========  ===========  ===========
+release 1.0                +29.5 (hold,    +98.5        +67.3        +67.3
+                           ``wb_out``)
+rewritten, scalar checks   +2.7            +87.4        +8.9         +8.4
+checks over the pin slew   +2.7            +6.3         +8.8         +8.4
+=========================  ==============  ===========  ===========  ===========
+
+The release 1.0 views gave every output its latest arrival and no
+derates on the checks, so hold from a slice output read up to 29.5 ps
+better than the slice's own timing. Rewritten with the constraints'
+drivers and derates and each output's earliest and latest arrival, every
+port of the slice view agreed with the slice within 2.7 ps, yet at the
+top ``u_slice1/alloc_data[126]`` still read setup 87.4 ps better than
+flat timing at SS. Its first cell inside the slice is a hold buffer
+(``HB4xp67``), reached over a long wire from the spine, and the model's
+scalar check holds its delay at the slew of the SDC's ``BUFx2``: at the
+pin, 19 ps of slew gives 363.1 ps of slack in the slice's own timing and
+100 ps of slew 337.6 ps. With each check written at seven slews from 5 to
+320 ps, the flow's reading came within 6.3 ps of flat timing for setup at
+every slice pin. The hold figures that remain are mostly the port
+budgets' reference register, 9.4 ps later at the top alone than in flat
+timing (early arrival at SS, 698.4 against 689.0 ps), on paths from the
+top's export inputs. The top's allowance at slice pins is set from the
+last row: 9 ps, from 16.
+
+The clock tree paths of the slice views now hold the driver's slew: at
+SS the earliest and latest slice register arrival read 259.9 and 327.5 ps
+in the view against 246.5 and 311.4 ps before. The layout's register
+arrival agrees with the new figures within 2.4 ps (slice-views' latency
+table).
+
+Sign-off's reading, one view a corner (the late view at SS and TT, the
+early view at FF), reads hold at SS up to 34.4 ps better than flat timing
+(``u_slice7/wb_out_data[157]``) and setup at FF up to 15.8 ps better
+(``wb_out_data[92]`` into the next slice), since it takes the other
+view's outputs there. ``make boundary-views`` judges the flow's reading
+with a 5 ps bound and fails on these figures, hold at ``export_data`` and
+``wb_out`` above all, so it runs by hand and not in ``make signoff``.
+
+closure-13, a ``make signoff`` of commit b3bd7af (scalar checks), was
+stopped in the slice's route stage once the slew figures above were
+known. Its clock tree database equals slice-mirror-1's.
+
 Flat timing's margin verdict on a bad input
 -------------------------------------------
 

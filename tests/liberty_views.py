@@ -8,10 +8,11 @@ from pathlib import Path
 
 from flat_timing import TESTS, TIME_LIMIT_SECONDS, Failure, liberty, platform, run, show, shown, table, tcl_list
 
-# The views' setup and hold constraints are scalars found with the SDC's
-# BUFx2 at every port. In the wrapper that driver sees the view's pin
-# capacitance without the port's wire, so its delay and slew, and with them
-# the first cell's delay, differ by up to 3 ps at each end. Load
+# The views' setup and hold constraints are tables over the data pin's
+# slew, read linearly between their points, and the wrapper drives every
+# port with the SDC's BUFx2. That driver sees the view's pin capacitance
+# without the port's wire, so its delay and slew, and with them the first
+# cell's delay, differ by up to 3 ps at each end. Load
 # interpolation on the output arcs (10 fF between the 5.76 and 11.52 fF
 # points) adds well under 1 ps, so a view may read 5 ps better than the
 # layout.
@@ -527,8 +528,8 @@ class Comparison:
             lines.append(f"{mode} mode: constraints {shown(self.sdcs[mode])} on both sides, clocks propagated")
         lines.append(f"One sta session for each side, mode and corner. Times are in ps. A view is optimistic "
                      f"where its slack is larger than the {label} slack.")
-        lines.append(f"Tolerance {TOLERANCE_PS:.0f} ps: the views' setup and hold constraints are scalars found "
-                     "with the SDC's BUFx2 at each port, which in the wrapper drives the view's pin capacitance "
+        lines.append(f"Tolerance {TOLERANCE_PS:.0f} ps: the views' setup and hold constraints are tables over "
+                     "the data pin's slew, and the SDC's BUFx2 at each port in the wrapper drives the view's pin capacitance "
                      "without the port's wire, worth up to 3 ps of the driver's and first cell's delay at each "
                      "end, and the output arcs' load interpolation adds under 1 ps.")
         lines.append("")
