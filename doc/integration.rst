@@ -12,19 +12,26 @@ interface, and the floorplan, clocking and budgets in Jejunum-SMM
 specification.
 
 Both levels are checked with the installed ``signoff`` command. In the
-run below both levels sign off, with all 29 applicable check groups passed
-at each level. Flat timing of both levels meets every closure margin, the
-skew limit and every slice boundary in both modes at SS and FF, and every
-check of the project's own passes. The figures in this note come from the
-runs below, and each figure is given once, in a table that names its run.
+run below the slice signs off, with all 29 applicable check groups passed.
+The top passes 28 groups and fails the record group, because its cell area
+of 3,687.4 um2 lies more than the 72 um2 tolerance above the recorded
+3,601.9 um2, so the top is not signed off on that run. Flat timing of both
+levels meets every closure margin, the skew limit and every slice boundary
+in both modes at SS and FF, and every check of the project's own in that
+run passes. ``make top-views`` and ``make boundary-views``, run after it,
+fail (see Hand-off views and Timing at hand-off).
+The figures in this note come from the runs below, and each figure is
+given once, in a table that names its run.
 
 ==================  ==========================================================
 Run                 Build
 ==================  ==========================================================
-closure-12          the closure run of release 1.0, one ``make signoff`` of
-                    commit 9ae7b5f from a clean checkout, with both levels
-                    to GDS, the sign-off of each, flat timing of both levels
-                    and scan shift through every chain
+closure-14          one ``make signoff`` of commit b8b89d4 from a clean
+                    checkout, with both levels to GDS, the sign-off of
+                    each, flat timing of both levels and scan shift
+                    through every chain; the checkout was moved on to
+                    commit 619cebb, which changes no script the run used,
+                    before the top's sign-off ended
 top-route-6         an earlier top build with the same power grid scripts,
                     for the count of bump pads
 ==================  ==========================================================
@@ -138,16 +145,19 @@ the top's ports from its own clocks at the block's clock pins, since every
 arc of the view counts from those pins.
 
 ``make top-views`` (tests/top_views.py) times the views in a wrapper under
-the ``func`` SDC and compares each port's setup and hold slack with flat
-timing of both levels at SS and FF. It fails when a view reads more than
-5 ps better than flat timing. On closure-12 it fails. The top's own ports
-and the resets agree within 2.6 ps, but the ports that reach a slice
-(``export<k>_*``, ``retire<k>_*`` and ``scan_in[7:0]``) read up to 33.5 ps
-(setup) and 38.9 ps (hold) better than flat timing at SS, and up to 19.0
-and 21.5 ps at FF. The top's views time the slices through the slice's
-Liberty views, which the same model writer wrote with the same faults and
-which are not rewritten. Chip timing at those ports must take the flat
-timing report, or the view less those amounts.
+the block's SDC and compares each port's setup and hold slack with flat
+timing of both levels, in both modes at SS, TT and FF. It fails when a
+view reads any port more than 5 ps better than flat timing. On closure-14
+it fails. The top's own ports and the resets agree within 2.5 ps, but the
+ports that reach a slice read up to 7.8 ps (setup) and 13.1 ps (hold)
+better than flat timing at SS, 4.5 and 8.4 ps at TT and 2.4 and 5.4 ps at
+FF. The worst are the hold of the ``retire<k>_data`` outputs, then the
+``export<k>_alloc``, ``export<k>_ready`` and ``retire<k>_valid`` outputs,
+and the setup of the ``export<k>_data`` and ``retire<k>_ready`` inputs and
+of ``scan_in[7:0]`` in ``shift``. The cause has not been found. Chip timing
+at those ports must allow those amounts, or take the flat timing report.
+Before the slice's views were rewritten, the same ports read up to
+38.9 ps better (release 1.0).
 
 =======  ==========  ============  ============
 Corner   Supply      Temperature   Files
@@ -223,8 +233,8 @@ Pins
 =============  ======================  ================
 Level          Outline                 Run
 =============  ======================  ================
-``smm_slice``  76.464 x 166.32 um      closure-12
-``smm_top``    192.928 x 723.28 um     closure-12
+``smm_slice``  76.464 x 166.32 um      closure-14
+``smm_top``    192.928 x 723.28 um     closure-14
 =============  ======================  ================
 
 Slice pins are named for the slice as drawn. The mirrored column swaps west
@@ -354,51 +364,51 @@ figures below give it from the ports.
      - Run
    * - Slice insertion delay, mean of the view's minimum and maximum
        clock tree path
-     - 278.9 ps
-     - 167.5 ps
+     - 293.7 ps
+     - 172.6 ps
      -
-     - closure-12
+     - closure-14
    * - ``clk`` port to the eight slice ``clk`` pins
-     - 456.0 to 464.1 ps
-     - 288.1 to 294.8 ps
+     - 452.4 to 455.9 ps
+     - 286.7 to 289.5 ps
      -
-     - closure-12
+     - closure-14
    * - Mean arrival at the top's ``clk`` registers less that at the slices'
        registers (slice pins plus insertion delay)
-     - +4.2 ps
-     - -2.5 ps
+     - -9.4 ps
+     - -7.6 ps
      -
-     - closure-12
+     - closure-14
    * - ``clk`` port to every ``clk`` register and SRAM clock pin
-     - 714.7 to 778.1 ps
-     - 438.8 to 486.6 ps
+     - 711.1 to 775.3 ps
+     - 436.9 to 480.3 ps
      -
-     - closure-12
+     - closure-14
    * - ``aclk`` port to every ``aclk`` register
-     - 726.6 to 733.0 ps
-     - 448.8 to 455.1 ps
+     - 733.1 to 738.1 ps
+     - 455.5 to 460.4 ps
      -
-     - closure-12
+     - closure-14
    * - Skew through the hierarchy, ``clk`` registers and SRAMs
-     - 63.4 ps
-     - 47.8 ps
+     - 64.2 ps
+     - 43.4 ps
      - 100 ps
-     - closure-12
+     - closure-14
    * - Skew of the ``aclk`` registers and their ``clk`` partners
-     - 36.1 ps
-     - 24.4 ps
+     - 44.2 ps
+     - 21.5 ps
      - 100 ps
-     - closure-12
+     - closure-14
    * - Slice port registers against their mean (21.7 ps at TT)
      - 28.4 ps
      -
      - 47.15 ps
-     - closure-12
+     - closure-14
    * - Top port registers against their mean
-     - 18.7 ps
-     - 21.0 ps
+     - 20.8 ps
+     - 17.1 ps
      - 47.15 ps
-     - closure-12
+     - closure-14
 
 Resets
 ------
@@ -462,19 +472,19 @@ pads, in the bumps and the package, is outside that limit.
    * - Slice static drop, VDD and VSS
      - 0.402%, 0.433%
      - 1.0%
-     - closure-12
+     - closure-14
    * - Top static drop, VDD and VSS
      - 0.903%, 0.783%
      - 2.0%
-     - closure-12
+     - closure-14
    * - Slice power, workload at TT
      - 101.0 mW
      -
-     - closure-12
+     - closure-14
    * - Block power, workload at TT, each slice counted at the slice figure
-     - 827.8 mW
+     - 827.9 mW
      -
-     - closure-12
+     - closure-14
    * - Bump pads
      - 90 VDD, 72 VSS
      -
@@ -482,7 +492,7 @@ pads, in the bumps and the package, is outside that limit.
    * - Feed points
      - 1,620 VDD, 1,152 VSS
      -
-     - closure-12
+     - closure-14
 
 Scan
 ----
@@ -514,15 +524,15 @@ Both clocks shift at the ``shift`` mode's period of 10 ns (100 MHz).
      - 4
      - 1,342, 1,342, 1,342, 1,341
      - 5,367
-     - closure-12
+     - closure-14
    * - smm_top
      - 9
-     - 6,261, 5,731, 5,683, 5,636, 6,008, 5,701, 5,696, 6,156 (chains 0
+     - 6,263, 5,735, 5,680, 5,635, 6,006, 5,707, 5,689, 6,157 (chains 0
        to 7, each with its slice), 167 (chain 8)
      - 47,039
-     - closure-12
+     - closure-14
 
-One load of the longest chain takes 6,261 shift cycles, 62.6 us at 10 ns.
+One load of the longest chain takes 6,263 shift cycles, 62.6 us at 10 ns.
 
 Timing at hand-off
 ------------------
@@ -542,22 +552,22 @@ the slice's own parasitics.
    * - ``smm_slice`` alone, both modes at SS, TT and FF
      - +28.0 ps (``wb_in_valid`` to the writeback station's clock gate)
      - +8.0 ps at FF (a scan path inside ``u_retire``)
-     - closure-12
+     - closure-14
    * - ``smm_top`` on the slice views, both modes at SS, TT and FF
-     - +42.3 ps (``retire7_ready`` to the ``retire_ready`` pin of
-       ``u_slice7``)
-     - +10.0 ps at FF (a scan path inside ``u_counters``)
-     - closure-12
+     - +38.3 ps (``raster_data[22]`` to its register in
+       ``u_raster_port``)
+     - +11.3 ps at FF (a scan path inside ``u_counters``)
+     - closure-14
    * - Both levels flat, both modes at SS and FF
-     - +34.5 ps (``func``, ``retire7_ready`` to a clock gate in
+     - +36.3 ps (``func``, ``retire7_ready`` to a clock gate in
        ``u_slice7/u_retire``)
-     - +8.0 ps at FF (a path inside ``u_slice0/u_retire``, the slice's
+     - +8.0 ps at FF (a path inside ``u_slice4/u_retire``, the slice's
        own worst)
-     - closure-12
+     - closure-14
    * - Writeback inputs of the eight instances, flat
      -
-     - +63.0 ps or more, at FF
-     - closure-12
+     - +71.6 ps or more, at FF
+     - closure-14
 
 An input port's budget counts from the register nearest the mean clock
 arrival. The top alone takes that mean over its own registers and flat
@@ -571,25 +581,30 @@ The top's flow reads each slice through its late and early views.
 ``make boundary-views`` (tests/boundary_views.py) times the top's routed
 netlist through the slice views, as the flow and as sign-off read them,
 and compares the slack through every slice pin with flat timing. The top's
-flow pads paths into slice inputs, and paths that a slice launches, 9 ps
-above its own hold margin for the gap that it finds (Jejunum-SMM
-specification, Closure margins).
+flow pads paths into slice inputs, and paths that a slice launches,
+above its own hold margin by an allowance for the gap that it finds
+(Jejunum-SMM specification, Closure margins). On closure-14, which padded
+by 9 ps, the flow's reading of hold was at most 10.8 ps better than flat
+timing (``u_slice2/export_data[25]``, ``func`` at SS) and 6.3 ps at FF, and
+its reading of setup at most 6.4 ps. The allowance is 11 ps from then on.
+Sign-off's reading, with one slice view a corner, was up to 34.5 ps better
+for hold at SS and 15.7 ps for setup at FF.
 
 Worst boundary slack of each instance over both modes and both corners, in
-closure-12. For every instance the worst setup is in the ``func`` mode at
+closure-14. For every instance the worst setup is in the ``func`` mode at
 SS through ``retire_ready``, and the worst hold in the ``func`` mode at FF.
 
 ==========  ===========  ===========  ==========================
 Instance    Setup        Hold         Hold, through
 ==========  ===========  ===========  ==========================
-u_slice0    +43.1 ps     +13.2 ps     ``retire_ready``
-u_slice1    +39.9 ps     +15.9 ps     ``export_*``
-u_slice2    +42.6 ps     +12.4 ps     ``export_*``
-u_slice3    +35.9 ps     +18.9 ps     ``retire_ready``
-u_slice4    +42.7 ps     +12.2 ps     ``export_*``
-u_slice5    +39.5 ps     +16.1 ps     ``retire_ready``
-u_slice6    +43.3 ps     +10.8 ps     ``export_*``
-u_slice7    +34.5 ps     +19.2 ps     ``wb_out_*``
+u_slice0    +40.9 ps     +14.3 ps     ``retire_ready``
+u_slice1    +40.2 ps     +14.6 ps     ``retire_ready``
+u_slice2    +39.0 ps     +15.8 ps     ``retire_ready``
+u_slice3    +37.7 ps     +17.2 ps     ``retire_ready``
+u_slice4    +40.7 ps     +14.3 ps     ``retire_ready``
+u_slice5    +39.9 ps     +14.7 ps     ``retire_ready``
+u_slice6    +39.9 ps     +14.8 ps     ``retire_ready``
+u_slice7    +36.3 ps     +17.8 ps     ``retire_ready``
 ==========  ===========  ===========  ==========================
 
 The flat report is written by ``tests/flat_timing.py`` (``make
@@ -649,48 +664,48 @@ What was not run
        of each GDS to the cells' pins and extracted no device. At the top
        the trace stops at the slice pins, and the slice's own run traced
        inside the slice.
-     - closure-12
+     - closure-14
    * - Antenna
      - The kit has no antenna rules, so neither level was checked.
-     - closure-12
+     - closure-14
    * - DRC
      - The deck ran on 36 of the slice's 136 windows and on 292 of the
        top's 1,460. Markers in rules that stock blocks also break were not
-       judged (17,101 in 13 rules on the slice, 553,783 in 17 rules on the
+       judged (17,101 in 13 rules on the slice, 553,778 in 18 rules on the
        top).
-     - closure-12
+     - closure-14
    * - Parasitics
      - One extraction rule set serves SS, TT and FF.
      - every run
    * - Equivalence
      - Compared with ``scan_en`` at 0 only. The scan outputs were not
        compared.
-     - closure-12
+     - closure-14
    * - Clock crossings
      - The ``shift`` mode was not searched. At the top, ``clk`` and
        ``aclk`` are declared related and left to timing.
-     - closure-12
+     - closure-14
    * - Power and IR drop
      - The activity comes from a simulation without cell delays, so glitch
        power is left out. The drop is static only.
-     - closure-12
+     - closure-14
    * - Fanout
      - Neither the Liberty views nor the constraints limit fanout.
-     - closure-12
+     - closure-14
    * - Non-default rules
      - Nets with a non-default rule, such as the top's double-spaced clock
        trunk, were held to the LEF spacing and not to their rule.
-     - closure-12
+     - closure-14
    * - Flat timing
      - SS and FF only. TT is timed by each level's sign-off.
-     - closure-12
+     - closure-14
    * - Scan
      - Shift simulation through every chain. No test patterns were
        generated or simulated.
-     - closure-12
+     - closure-14
    * - Top views
-     - The Liberty views were compared with flat timing in the ``func``
-       mode at SS and FF and fail at the ports into the slices (see
-       Hand-off views). The TT views, the ``shift`` mode, the falling
-       clock edge and the LEF abstract were not checked by any run.
-     - closure-12
+     - Compared with flat timing in both modes at SS, TT and FF; they
+       fail at the ports into the slices (see Hand-off views). The views
+       carry rising clock edges only. The LEF abstracts were not checked
+       by any run.
+     - closure-14

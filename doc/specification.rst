@@ -470,17 +470,19 @@ run, on the extraction of slice build 8, failed the hold margin at SS
 (+0.8 ps) and the clock slew margin (57.8 ps).
 
 The top's flow times the slices through their late and early Liberty
-views (see Timing views below). Measured on closure-12's routed top with
-those views (``make boundary-views``), hold at the slice pins read at most
-8.8 ps better than flat timing of the same netlists, at
-``u_slice6/export_data[318]`` in ``shift`` at SS, and at most 8.4 ps on paths
-that a slice launches (``u_slice7/wb_out_data[157]``). Most of the first
-figure is the reference register of the port budgets, whose early arrival
-at SS is 9.4 ps later at the top alone than in flat timing. The top
-therefore pads and judges every path into a slice input pin, and every
-path that a slice launches (judged at the slice's clock pin), to its own
-margin plus an allowance of 9 ps (the largest gap, rounded up): its ECO
-stage fails when such a path has under +14 ps of hold at SS or FF. The
+views (see Timing views below). Measured on closure-14's routed top
+(``make boundary-views``), hold at the slice pins read at most 10.8 ps
+better than flat timing of the same netlists, at
+``u_slice2/export_data[25]`` in ``func`` at SS (6.3 ps at FF), and at most
+8.5 ps on paths that a slice launches (``u_slice3/wb_out_data[157]``).
+Most of the first figure is the reference register of the port budgets,
+which is later at the top alone than in flat timing. The top therefore
+pads and judges every path into a slice input pin, and every path that a
+slice launches (judged at the slice's clock pin), to its own margin plus
+an allowance of 11 ps (the largest gap, rounded up): its ECO stage fails
+when such a path has under +16 ps of hold at SS or FF. closure-14 itself
+ran with 9 ps, set from 8.8 ps on closure-12's top, and flat timing met
+every margin there (worst slice boundary +14.3 ps of hold at FF). The
 slice's earlier views, written without derates on their checks and with
 the latest output arrival alone, read hold up to 67.3 ps better than flat
 timing at the same pins, and the allowance was 16 ps then (closure-6:
@@ -543,10 +545,10 @@ in nothing else.
      - As the top's flow.
 
 With one view a corner, the top's sign-off reads hold at SS and setup at
-FF on the other view's outputs. On closure-12's top that reading was up to
-34.4 ps better than flat timing for hold at SS (``u_slice7/wb_out_data``)
-and 15.8 ps for setup at FF (``wb_out_data`` into the next slice). Flat
-timing times both. The flow's reading was within 6.3 ps of flat timing
+FF on the other view's outputs. On closure-14's top that reading was up to
+34.5 ps better than flat timing for hold at SS (``u_slice3/wb_out_data``)
+and 15.7 ps for setup at FF (``wb_out_data`` into the next slice). Flat
+timing times both. The flow's reading was within 6.4 ps of flat timing
 for setup at every slice pin.
 
 ``make slice-views`` compares each slice view with the slice's own timing

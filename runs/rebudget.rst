@@ -94,20 +94,21 @@ as a whole still misses hold by 3.1 ps at FF on one path inside the top
 (``wb_in_data[251]`` to the south writeback station), which is not a slice
 boundary.
 
-closure-12 (commit 9ae7b5f) is the closure run. Its flat timing of the
+closure-14 is the latest closure run, one ``make signoff`` of commit
+b8b89d4 (run record "Closure runs"). Its flat timing of the
 slice and top databases gives, worst over all ports of the instance, in ps:
 
 ========  ===========  ===========  ===========  ===========  ============  ============
 Instance  func SS set  func SS hld  func FF set  func FF hld  shift SS hld  shift FF hld
 ========  ===========  ===========  ===========  ===========  ============  ============
-u_slice0  43.1         45.1         260.9        13.2         46.2          16.0
-u_slice1  39.9         48.6         258.4        15.9         49.7          18.6
-u_slice2  42.6         45.6         261.4        12.4         46.7          15.2
-u_slice3  35.9         53.1         255.9        18.9         54.2          21.6
-u_slice4  42.7         45.5         260.7        12.2         46.6          15.0
-u_slice5  39.5         49.0         258.2        16.1         50.1          18.9
-u_slice6  43.3         44.5         262.4        10.8         45.6          13.6
-u_slice7  34.5         54.4         255.2        19.2         55.5          19.2
+u_slice0  40.9         46.2         260.4        14.3         48.2          16.8
+u_slice1  40.2         46.9         260.0        14.6         49.0          17.1
+u_slice2  39.0         48.2         258.9        15.8         50.2          18.3
+u_slice3  37.7         49.9         257.8        17.2         52.0          19.7
+u_slice4  40.7         46.3         260.3        14.3         48.4          16.8
+u_slice5  39.9         47.1         259.9        14.7         49.2          17.2
+u_slice6  39.9         47.1         259.8        14.8         49.1          17.3
+u_slice7  36.3         51.2         257.1        17.8         53.3          20.4
 ========  ===========  ===========  ===========  ===========  ============  ============
 
 The shift mode's setup slack is above 7.5 ns on every instance. All eight
@@ -116,10 +117,17 @@ with the one slice constraint set, ``constraints/smm_slice_func.sdc`` and
 ``constraints/smm_slice_shift.sdc`` with ``smm_slice_common.tcl``, and no
 instance has a constraint of its own. Every boundary meets setup and hold
 in both modes at SS and FF with the closure margins (+10 ps setup, +5 ps
-hold). The worst hold is +10.8 ps (u_slice6, ``export_*``, func at FF). On
-closure-6 the worst was +4.96 ps at u_slice6's ``export_*`` inputs (shift,
-FF). The top now pads paths into the slices' inputs with an allowance for
-the slice views' hold optimism (run record "Closure runs", closure-8), and
-on closure-8 the worst was +10.7 ps (its table is in the same record).
-Flat timing of closure-12 as a whole meets every closure margin, and both
-levels sign off with the one slice constraint set.
+hold). The worst hold is +14.3 ps (u_slice0, ``retire_ready``, func at FF).
+On closure-6 the worst was +4.96 ps at u_slice6's ``export_*`` inputs
+(shift, FF). The top pads paths into the slices' inputs, and paths that a
+slice launches, above its own hold margin with an allowance for the slice
+views' hold optimism (run record "Closure runs", closure-8). With the
+slice's earlier views the allowance was 16 ps, and the worst was +10.7 ps
+on closure-8 (its table is in the same record) and +10.8 ps on closure-12
+(u_slice6, ``export_*``, func at FF). The top of closure-14 reads the
+slice's late and early views, and its allowance was 9 ps, 11 ps from
+then on (Jejunum-SMM specification, Closure margins). Flat timing of closure-14 as a whole
+meets every closure margin. The slice signs off, and the top's sign-off
+passes every group but the record of figures, where the cell area of
+3,687.4 um2 lies more than the 72 um2 tolerance above the recorded
+3,601.9 um2, so the top is not signed off on this run.

@@ -65,3 +65,7 @@ closure-12,9ae7b5f,smm_top,closure run: make signoff from a clean checkout; SIGN
 release-1.0,9ae7b5f,smm_slice,signoff --release on closure-12's build: SIGNOFF PASS (30 passed; lock and rebuilt groups included),28.0 (SS),0,8.0 (FF),0,0,12198,4333,29326,release_1_0.rst
 release-1.0,9ae7b5f,smm_top,signoff --release on closure-12's build: SIGNOFF PASS (30 passed; lock group included); make handoff 38 files; make top-views FAIL at the ports into the slices (+38.9 ps hold at SS),42.3 (SS),0,10.0 (FF),0,0,138482,3662,31467,release_1_0.rst
 slice-mirror-1,ddae0d7,smm_slice,slice flow of ddae0d7 with the mirroring change committed after it (scratch clone): place stage differs from closure-12's; clock tree stage onward equal byte for byte; SIGNOFF PASS (29; rebuilt group passes),28.0 (SS),0,8.0 (FF),0,0,12198,4333,29326,closure_runs.rst
+closure-13,b3bd7af,smm_slice,make signoff stopped in the slice's route stage once the views' scalar checks were found optimistic at slow slews; clock tree stage equal to slice-mirror-1's,,,,,,,,,closure_runs.rst
+closure-14,b8b89d4,smm_slice,closure run: slice flow and sign-off PASS (29); slice-views PASS (+2.7 ps); every stage equal to slice-mirror-1's but the views,28.0 (SS),0,8.0 (FF),0,0,12198,4333,29326,closure_runs.rst
+closure-14,b8b89d4,smm_top,closure run: top flow PASS; sign-off FAIL on the record alone (cell area 3687.4 against 3601.9 within 72); flat timing PASS (setup +36.3 ps; hold +8.0 ps; skew 64.2 ps); every other own check PASS,38.3 (SS),0,11.3 (FF),0,0,138482,3687,31752,closure_runs.rst
+closure-14-after,619cebb,smm_top,on closure-14's build: slice signoff --release PASS (30); make handoff 41 files; make boundary-views FAIL (hold +10.8 ps at SS); make top-views FAIL (hold +13.1 ps at SS),38.3 (SS),0,11.3 (FF),0,0,138482,3687,31752,closure_runs.rst
