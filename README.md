@@ -130,6 +130,9 @@ Closed, each with the run that shows it:
 - Repeatability: thread counts are fixed in every stage key; closure-14's
   slice stages equal slice-mirror-1's, and the top's synthesis,
   floorplan and power grid equal closure-12's (runs/closure_runs.rst).
+- The slice's mirroring step (commit 102cea1) in place of
+  `optimize_mirroring`, which release 1.0's record lists as open:
+  slice-mirror-1 and closure-14 built it and signed off.
 - CI (`make check`): 9 passed, 0 failed at commit b8b89d4 in a clean copy
   (6 min 36 s beside closure-14).
 
