@@ -476,7 +476,8 @@ better than flat timing of the same netlists, at
 ``u_slice2/export_data[25]`` in ``func`` at SS (6.3 ps at FF), and at most
 8.5 ps on paths that a slice launches (``u_slice3/wb_out_data[157]``).
 Most of the first figure is the reference register of the port budgets,
-which is later at the top alone than in flat timing. The top therefore
+whose early arrival at SS is 11.2 ps later at the top alone than in flat
+timing (693.3 against 682.1 ps), on a path from the top's export inputs. The top therefore
 pads and judges every path into a slice input pin, and every path that a
 slice launches (judged at the slice's clock pin), to its own margin plus
 an allowance of 11 ps (the largest gap, rounded up): its ECO stage fails

@@ -5,12 +5,13 @@ source ../common/hold.tcl
 # hold. On closure-14's routed top (make boundary-views), hold at the slice
 # pins read at most 10.8 ps better than flat timing of the same netlists
 # (u_slice2/export_data[25], func at SS; 6.3 ps at FF), most of it the port
-# budgets' reference register, and at most 8.5 ps from a slice output
-# (u_slice3/wb_out_data[157]). Paths into the slice's inputs and paths that
-# a slice launches are therefore padded and judged 11 ps above the top's
-# own margins (flow/common/hold.tcl, flow/common/margins.tcl). closure-14
-# ran with 9 ps, from 8.8 ps on closure-12's top; the slice's views before
-# release 1.1 read up to 67 ps better and took 16 ps.
+# budgets' reference register (11.2 ps later at SS at the top alone), and
+# at most 8.5 ps from a slice output (u_slice3/wb_out_data[157]). Paths
+# into the slice's inputs and paths that a slice launches are therefore
+# padded and judged 11 ps above the top's own margins (flow/common/hold.tcl,
+# flow/common/margins.tcl). closure-14 ran with 9 ps, from 8.8 ps on
+# closure-12's top; the slice's earlier views read up to 67 ps better and
+# took 16 ps.
 set ::block_pin_hold_allowance 11
 
 # An input port's budget counts from the register nearest the mean clock
