@@ -33,10 +33,12 @@ clean checkout (2 h 48 min; runs/closure_runs.rst, runs/closure_14/),
 passed everything but the top's record group: the slice signs off (29
 passed), the top passes 28 groups, and its cell area of 3,687.4 um2 lies
 2.4% above the record of 3,601.9 um2, because the early views call for
-more hold pads. The record is to be renewed on that build with
-`--record`, and the top's allowance at slice pins was raised from 9 to
-11 ps from closure-14's measurement, so release 1.1 waits for one more
-clean `make signoff`, then `--release` at both levels and `make handoff`.
+more hold pads. The record was renewed on that build by
+`signoff run signoff/smm_top.toml --record` (top-record-2: SIGNOFF PASS,
+29 passed, lock group included; runs/signoff.csv), and the top's
+allowance at slice pins was raised from 9 to 11 ps from closure-14's
+measurement, so release 1.1 waits for one more clean `make signoff`, then
+`--release` at both levels and `make handoff`.
 
 The table's figures come from closure-14 (commit b8b89d4) unless a row
 names another run. The slice of closure-14 is closure-12's, byte for byte
@@ -60,7 +62,7 @@ from the clock tree stage on.
 | Top static IR drop | 2.0% | 0.903% VDD, 0.783% VSS | closure-14 |
 | Top slew | 0.32 ns | no pin over; worst 0.2803 ns at SS | closure-14 |
 | Top DRC, LVS, router markers, overflow | clean, none | clean; 0 after route and after the ECO; 0 | closure-14 |
-| Top sign-off record | within 2% of runs/signoff.csv | cell area 3,687.4 um2 against 3,601.9 (2.4%): FAIL | closure-14 |
+| Top sign-off record | within 2% of runs/signoff.csv | cell area 3,687.4 um2 against 3,601.9 (2.4%): FAIL; renewed by top-record-2 on the same build | closure-14 |
 | Flat timing, both modes, SS and FF | closure margins: setup +10 ps, hold +5 ps | setup +36.3 ps; hold +8.0 ps in both modes; every slice boundary met, worst u_slice0 +14.3 ps at FF | closure-14 |
 | Skew through the hierarchy | 100 ps | 64.2 ps at SS within clk, 43.4 ps at FF; 44.2 ps aclk to its clk partners | closure-14 |
 | Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass | closure-14 |
