@@ -216,8 +216,7 @@ def compare(flat, reading):
 
 
 # A pin that the reading holds by case analysis starts and ends no path
-# there. Flat timing frees scan_en in shift for the clock gates' test pins,
-# so that pin has paths flat alone.
+# there.
 def misses(rows, bound):
     found = []
     for row in rows:

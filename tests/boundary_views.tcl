@@ -41,22 +41,8 @@ if {$side eq "view"} {
   set ::clock_tree_built 1
   read_sdc $sdc
 
-  # The scan enable is moved from the port to the scan flops' enables, as
-  # flat timing moves it, so that the clock gates' test pins stay free and
-  # the gated registers are timed in shift on both sides.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set enables {}
-    foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
-      if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend enables $pin
-      }
-    }
-    if {![llength $enables]} {
-      stop "scan_en reaches no scan flop"
-    }
-    set_case_analysis 1 $enables
-  }
+  # The shift mode leaves scan_en free, as flat timing does, and the slice
+  # views carry its arcs.
   read_spef $spef
 
   # every loaded net of the top annotated

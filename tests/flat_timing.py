@@ -36,10 +36,11 @@ EXTRACT_LINES = (
 )
 
 # Fields of each record in figures.txt: N a number, D a number or "-", S a name.
-RECORDS = {"mode": ("S",), "corner": ("S",), "shift_enables": ("NN",), "unannotated": ("N",), "setup": ("NNN",),
+RECORDS = {"mode": ("S",), "corner": ("S",), "unannotated": ("N",), "setup": ("NNN",),
            "hold": ("NNN",), "clock": ("SNNN",), "mean": ("SNNN",), "port": ("SSSNDDDD",), "worst_setup": ("SSNS",),
            "worst_hold": ("SSNS",), "arrival": ("SSN", "SSNNNNSS"),
-           "outliers": ("SN", "SNS", "SNSS", "SNSSS"), "done": ("",)}
+           "outliers": ("SN", "SNS", "SNSS", "SNSSS"), "done": ("",),
+           "scan_en": ("NNNNN", "NNNNNS", "NNNNNSS", "NNNNNSSS")}
 
 
 class Failure(Exception):
@@ -172,7 +173,8 @@ def parse(figures, kinds=RECORDS):
 
 
 # after: Tcl lines that another check runs at the end of the session
-def session(mode, corner, netlists, parasitics, kit, out, timeout, after=()):
+# before: Tcl lines ahead of the script, such as the self-test's settings
+def session(mode, corner, netlists, parasitics, kit, out, timeout, after=(), before=()):
     folder = out / f"{mode}_{corner}"
     folder.mkdir(parents=True, exist_ok=True)
     figures = folder / "figures.txt"
@@ -188,6 +190,7 @@ def session(mode, corner, netlists, parasitics, kit, out, timeout, after=()):
         f"set memory {MEMORY}",
         f"set skew_limit {SKEW_LIMIT_PS}",
         f"set out {{{folder}}}",
+        *before,
         f"source {{{TESTS / 'flat_timing.tcl'}}}",
         f"source {{{TESTS / 'clock_skew.tcl'}}}",
         *after,
@@ -263,6 +266,8 @@ def arguments(argv):
                         help="run on a database without routing, with parasitics estimated from placement")
     parser.add_argument("--report-only", action="store_true", help="print the figures without judging slack and skew")
     parser.add_argument("--self-test", action="store_true", help="run the bad-input cases and expect each to fail")
+    parser.add_argument("--scan-en-delay", type=float, help="a bad input for the self-test: scan_en's -max input "
+                        "delay on clk in ps, in place of the SDC's")
     args = parser.parse_args(argv)
     for name in ("slice_db", "top_db", "slice_netlist", "slice_spef", "top_netlist", "top_spef", "out"):
         if getattr(args, name) is not None:
@@ -329,7 +334,9 @@ def main(argv):
     # one sta session a mode and corner
     runs = [(mode, corner) for mode in args.modes for corner in args.corners]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        jobs = {key: pool.submit(session, *key, netlists, parasitics, kit, args.out, args.timeout) for key in runs}
+        before = [] if args.scan_en_delay is None else [f"set scan_en_delay {args.scan_en_delay}"]
+        jobs = {key: pool.submit(session, *key, netlists, parasitics, kit, args.out, args.timeout, before=before)
+                for key in runs}
         results = {}
         errors = []
         for key, job in jobs.items():
@@ -368,11 +375,21 @@ def main(argv):
                      show(hold[0]), show(hold[1]), int(hold[2]), clocked, f"{seconds:.0f}"])
     report.append(table(["mode", "corner", "setup WNS", "TNS", "count", "hold WNS", "TNS", "count",
                          "clocked registers", "run s"], rows))
+    # scan_en, free in shift: every SE pin that it reaches must be timed
+    enables = {}
     for (mode, corner), (records, _) in results.items():
-        for record in records:
-            if record[0] == "shift_enables":
-                report.append(f"{mode} at {corner}: scan_en held at 1 on {record[1]} scan flop enables, "
-                              f"{record[2]} clock gate test pins left free to pass the clock.")
+        found = [record for record in records if record[0] == "scan_en"]
+        if mode == "shift" and len(found) != 1:
+            raise Failure(f"shift at {corner}: no scan_en record")
+        for record in found:
+            flops, gates, untimed = (int(v) for v in record[1:4])
+            setup, hold = float(record[4]), float(record[5])
+            if untimed:
+                raise Failure(f"shift at {corner}: {untimed} SE pins behind scan_en untimed, the first "
+                              f"{', '.join(record[6:])}")
+            enables[(mode, corner)] = (setup, hold)
+            report.append(f"{mode} at {corner}: scan_en timed to {flops} scan flop and {gates} clock gate SE pins, "
+                          f"worst setup {show(setup)}, hold {show(hold)}")
     report.append("")
 
     # slack by slice port family
@@ -528,6 +545,10 @@ def main(argv):
             if float(found[check][0]) < MARGIN_PS[check]:
                 negative.append(f"{check} {float(found[check][0]):.1f} ps in {mode} at {corner}, "
                                 f"under {MARGIN_PS[check]:+.0f} ps")
+        for check, value in zip(("setup", "hold"), enables.get((mode, corner), ())):
+            if value < MARGIN_PS[check]:
+                negative.append(f"scan_en {check} {value:.1f} ps in {mode} at {corner}, "
+                                f"under {MARGIN_PS[check]:+.0f} ps")
     over = [f"{name} {value:.1f} ps in {mode} at {corner}" for mode, corner, name, value in skews
             if value > SKEW_LIMIT_PS]
     for name, misses, what in (("flat_timing", negative, "slack under the closure margin"),
@@ -604,12 +625,14 @@ def self_test(args, kit):
         ("time-out of 20 s", "timeout", {"--timeout": "20"}, "ran past 20 s"),
         ("u_slice5 SPEF with every R and C four times over", "slow_spef",
          {"--instance-spef": f"u_slice5={shown(slow_spef)}"}, "slack under the closure margin"),
+        ("scan_en arriving 9,990 ps after clk in shift", "scan_en_late",
+         {"--scan-en-delay": "9990", "--modes": "shift"}, "scan_en setup"),
     ]
 
     def attempt(case):
         title, name, bad, expected = case
-        options = dict(good, **bad, **{"--modes": "func", "--corners": "slow", "--jobs": "1",
-                                       "--out": shown(folder / name)})
+        options = dict(good, **{"--modes": "func", "--corners": "slow", "--jobs": "1",
+                                "--out": shown(folder / name)}, **bad)
         command = ["tests/flat_timing.py"] + [word for pair in options.items() for word in pair]
         started = time.time()
         result = subprocess.run([sys.executable] + command, cwd=ROOT, capture_output=True, text=True)

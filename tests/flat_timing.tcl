@@ -66,26 +66,11 @@ read_parasitics
 set ::clock_tree_built 1
 quietly "reading $sdc" {read_sdc $sdc}
 
-# OpenSTA passes no clock edge through an ICG whose test enable is held at
-# 1, which would leave every gated register untimed in shift. The shift
-# value is moved from the port to the scan flops' enables, so the gates'
-# test pins stay free and are timed as data.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set enables {}
-  set gates 0
-  foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      incr gates
-    } else {
-      lappend enables $pin
-    }
-  }
-  if {![llength $enables]} {
-    stop "scan_en reaches no scan flop"
-  }
-  set_case_analysis 1 $enables
-  record shift_enables [llength $enables] $gates
+# The shift mode's constraints leave scan_en free, so it is timed from the
+# port to the SE pin of every scan flop and clock gate. The self-test's bad
+# input gives it a late arrival.
+if {[info exists scan_en_delay]} {
+  set_input_delay -max $scan_en_delay -clock clk [get_ports scan_en]
 }
 
 # The SDC's set_load on the top's ports is timed wrongly until the SPEF
@@ -131,6 +116,40 @@ foreach {check delay} {setup max hold min} {
 }
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded > $out/paths.txt
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded >> $out/paths.txt
+
+# scan_en in shift: every SE pin that it reaches, in both levels, has a
+# setup and a hold slack, which the whole-design figures above include
+if {$mode eq "shift"} {
+  set flops 0
+  set gates 0
+  set untimed {}
+  set worst_setup 1e30
+  set worst_hold 1e30
+  foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
+    set name [get_full_name $pin]
+    if {![string match */SE $name]} {
+      stop "scan_en reaches $name, which is no SE pin"
+    }
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr gates
+    } else {
+      incr flops
+    }
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![finite $setup] || ![finite $hold]} {
+      lappend untimed $name
+      continue
+    }
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+  }
+  if {$flops == 0} {
+    stop "scan_en reaches no scan flop"
+  }
+  record scan_en $flops $gates [llength $untimed] $worst_setup $worst_hold {*}[lrange $untimed 0 2]
+  report_checks -from [get_ports scan_en] -path_delay min_max -format full_clock_expanded >> $out/paths.txt
+}
 
 # Uncertainty is read back from the worst clk path, signed as the report
 # gives it, because OpenSTA has no query for it.

@@ -235,8 +235,8 @@ def reference_shifts(layout, view):
     return shifts
 
 
-# Ports held by set_case_analysis on either side are left out: flat timing
-# moves the shift mode's scan_en from the port to the scan flops.
+# Ports held by set_case_analysis on either side are left out: the func
+# mode holds scan_en at 0.
 def constants(layout, view):
     return sorted(name for name in layout["ports"]
                   if layout["ports"][name]["constant"] or view["ports"].get(name, {}).get("constant"))

@@ -31,20 +31,10 @@ read_quietly "reading $spef" {read_spef $spef}
 set ::clock_tree_built 1
 read_quietly "reading $sdc" {read_sdc $sdc}
 
-# OpenSTA passes no clock edge through an ICG whose test enable is held at
-# 1, which leaves the gated registers untimed in shift. The value goes to
-# the scan flops' enables instead, so the gates' test pins are timed as data.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set endpoints [get_fanout -from [get_ports scan_en] -flat -endpoints_only]
-  set enables [lmap pin $endpoints {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set pin
-  }]
-  if {$enables eq {}} {
-    stop "scan_en reaches no scan flop"
-  }
-  set_case_analysis 1 $enables
+# The shift mode leaves scan_en free on both sides, and the views carry its
+# arcs, so it is compared with the other inputs.
+if {$mode eq "shift" && ![llength [get_fanout -from [get_ports scan_en] -flat -endpoints_only]]} {
+  stop "scan_en reaches no endpoint"
 }
 
 # set_load in the SDC leaves the port loads timed wrongly until the SPEF is

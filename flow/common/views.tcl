@@ -395,6 +395,14 @@ proc views::write {model late_view early_view library constraints block_clocks r
   }
 }
 
+# The func constraints that the views are written from hold scan_en at 0,
+# which would leave it without arcs. It is freed, so that the views carry
+# its setup and hold arcs for a consumer's shift mode, which times it; a
+# consumer's func mode holds it at 0 again.
+proc views::free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # the model as both views, under the early view's own library name
 proc views::copy_model {model late_view early_view library} {
   set file [open $model]

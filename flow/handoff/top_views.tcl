@@ -13,6 +13,7 @@ read_spef $spef
 # the loads timed wrongly.
 set ::clock_tree_built 1
 read_constraints $::env(MODEL_SDC)
+views::free_scan_enable
 set_propagated_clock [all_clocks]
 read_spef $spef
 report_corners "$corner, extracted"

@@ -90,6 +90,13 @@ proc eco_round {block build round} {
   lassign [begin_edits $block] extracted before
   repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin 15 -repair_tns 100 -max_buffer_percent 5 -verbose
+
+  # The shift mode leaves scan_en free and times its hold at every scan
+  # flop's SE pin and clock gate's test pin, so the hold repair and the
+  # stage's own hold check see those paths too. Their setup is timed at the
+  # shift period, not here.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
   repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -verbose
 
   # The hold repair leaves a writeback input short when its port buffer

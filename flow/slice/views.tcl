@@ -17,6 +17,7 @@ read_spef $views/smm_slice_$corner.spef
 # after them, since set_load in the SDC leaves the loads timed wrongly.
 set ::clock_tree_built 1
 read_constraints $views/constraints/smm_slice_func.sdc
+views::free_scan_enable
 set_propagated_clock [all_clocks]
 read_spef $views/smm_slice_$corner.spef
 report_corners "$corner, extracted"

@@ -39,9 +39,11 @@ proc block_views {corner} {
 }
 
 # The flow times the scan paths together with the functional ones, so that
-# hold is repaired on the chains too. Sign-off holds scan_en in each mode.
-# The enable itself changes only between shift and capture, and sign-off
-# times its setup at the shift period, so the flow checks only its hold.
+# hold is repaired on the chains too. Sign-off holds scan_en at 0 in the
+# func mode and leaves it free in the shift mode, which times its setup and
+# hold from the port to every scan flop's SE pin and clock gate's test pin
+# at the shift period. The flow runs at the func period, so it checks only
+# the enable's hold.
 proc read_flow_constraints {} {
   read_constraints $::env(TOP_SDC)
   unset_case_analysis [get_ports scan_en]

@@ -23,6 +23,7 @@ if {[llength [get_cells -quiet clkbuf_*]] > 0} {
 # The constraints are read without set_driving_cell, which the model would
 # otherwise count into every arc from the clock port.
 read_sdc $views/constraints/smm_slice_func.sdc
+views::free_scan_enable
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
