@@ -414,9 +414,8 @@ Resets
 ------
 
 ``rst_n`` and ``aresetn`` are active low and may be asserted at any time.
-Each passes a two-stage synchronizer of plain flops in the top, for
-assertion and for release, and the synchronizer flops are left out of the
-scan chains. A clock must run while its reset is low. The synchronized core
+Each passes a two-stage synchronizer in the top, for assertion and for
+release. A clock must run while its reset is low. The synchronized core
 reset reaches the eight slices and the top's ``clk`` logic through the same
 number of registers, so all of them enter and leave reset at the same edge.
 

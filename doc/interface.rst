@@ -26,8 +26,8 @@ Clocks and resets
        outside the block, and each rising ``aclk`` edge coincides with a
        rising ``clk`` edge.
 
-Both resets are active low and are sampled by a two-stage synchronizer of
-plain flops in the top, for assertion and for release. Every register uses a
+Both resets are active low and are sampled by a two-stage synchronizer in
+the top, for assertion and for release. Every register uses a
 synchronous reset or none. Datapath registers and the writeback stations
 have no reset.
 
@@ -40,7 +40,8 @@ own reset register. The top's own ``clk`` logic takes its reset through three
 matching stages, so every ``clk`` control register of the block enters and
 leaves reset at the same edge. Both clocks must run while a reset is low, and
 each reset must stay low for at least two cycles of its clock. The four
-synchronizer flops are plain flops and are left out of the scan chains.
+synchronizer flops have no reset. In the netlist they are scan flops, and no
+chain ends on one.
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +64,7 @@ alone clears the row table, allocation and retire pointers, credits,
 counters, sticky error bits, skid buffers and valid bits. The register block
 keeps its settings. A transfer accepted at or before edge 5 of an assertion
 is lost without a report, because the logic behind the port is then cleared.
+Whether such an export is reported as dropped before edge 5 is free.
 The valid, credit and statistics bits of the spine stations are cleared at
 edge 5 as well, so no message in flight survives a reset.
 
@@ -138,13 +140,13 @@ Slice ports
      - out
      - 3
      - spine
-     - quads sent to the depth-test unit this cycle (0 to 4)
+     - live quads of the row transferred at the previous edge (0 to 4)
    * - ``stat_killed``
      - out
      - 3
      - spine
-     - killed quads of the row transferred this cycle plus those of a row
-       skipped this cycle (0 to 7)
+     - killed quads of the row transferred at the previous edge, plus four
+       for a row skipped then (0 to 7)
    * - ``stat_error``
      - out
      - 1
@@ -316,7 +318,8 @@ Top ports
      - 9, 9
      - north, spine
      - chains 0 to 7 on ``clk``, each through slice k's four chains in
-       series, and chain 8 on ``aclk``
+       series, and chain 8 on ``aclk``; ``scan_out`` low in the RTL until
+       the chains are stitched
 
 AXI protection signals are not used and are not ports. Every top port has a
 buffer in the top.
@@ -341,7 +344,9 @@ Raster beat (136 bits)
    * - 135:132
      - tile row
 
-The beat goes to slice (column + 2 x row) mod 8.
+The beat goes to slice (column + 2 x row) mod 8. A beat accepted at edge r
+whose slice has a credit, with no earlier beat waiting, is allocated at edge
+r+5, and ``export<k>_alloc`` is high after that edge.
 
 Allocate payload (128 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -452,7 +457,8 @@ The distributor starts every slice at zero credits. After reset a slice
 returns 128 credits, one per cycle, and then one for each row that it
 retires or skips. Credits owed are counted in the slice and returned at one
 per cycle, so a retire during the first 128 cycles delays the tail of the
-initial credits and no credit is lost.
+initial credits and no credit is lost. The spine may use a credit in the
+cycle of its ``alloc_credit`` pulse.
 
 Export and merge
 ~~~~~~~~~~~~~~~~
@@ -478,9 +484,8 @@ that result lies above the maximum bound. With the minimum above the
 maximum every depth becomes the maximum. A NaN depth becomes one of the
 bounds unless a bound is itself a NaN beyond it.
 
-The settings are sampled once per export: the depth bounds and kill enable
-held by the slice while the export is in X0 apply to all four quads, also
-below four lanes.
+The settings are the cfg inputs sampled at the edge that accepts the export
+into X0. They apply to all four quads, also below four lanes.
 
 Retire
 ~~~~~~
@@ -496,7 +501,8 @@ when it is transferred or skipped.
 The retire port is a valid and ready link. ``retire_valid`` stays high
 until the transfer, and ``retire_data`` does not change meanwhile. The
 depth-test unit may hold ``retire_ready`` low for any number of cycles,
-and may raise it only after it has seen ``retire_valid``.
+and may raise it only after it has seen ``retire_valid``. Once raised, it
+may stay high while ``retire_valid`` is low.
 
 Latency
 ~~~~~~~
@@ -572,7 +578,9 @@ Where requests meet
    * - AXI write and counter increment in one cycle
      - Counters are read-only. A read samples the counter at the ``aclk``
        edge that registers the read data, and includes every increment
-       made at earlier ``clk`` edges.
+       made at earlier ``clk`` edges. A transfer or skip at ``clk`` edge n
+       is added to ``RETIRED`` and ``KILLED`` at edge n+3. An export dropped
+       after acceptance at edge n sets its ``ERROR`` bit at edge n+4.
    * - Settings changed during traffic
      - A setting written at the ``aclk`` edge that raises ``bvalid``
        reaches the slices three ``clk`` edges later. An export accepted
@@ -580,7 +588,8 @@ Where requests meet
        accepted earlier uses the old one.
    * - AXI write address and data in different cycles
      - Either may come first. The register is written, and ``bvalid``
-       rises, at the ``aclk`` edge after both have been accepted.
+       rises, at the ``aclk`` edge after both have been accepted and any
+       earlier response has been taken.
    * - AXI read and write in the same cycle
      - They are independent. A read of a setting issued in the cycle of
        its write returns the old value.
@@ -602,7 +611,7 @@ AXI4-Lite, 12-bit byte address, 32-bit data. Every access gets an OKAY
 response. The whole address is decoded, so an address whose bits 1:0 are not
 zero is unmapped. Unmapped addresses read zero, and writes to them or to
 read-only registers are ignored. ``wstrb`` selects the bytes that a write
-changes. One write is outstanding at a time. A read accepted at ``aclk``
+changes. A read accepted at ``aclk``
 edge a returns the value held at edge a+1, with ``rvalid`` high after that
 edge.
 
@@ -634,7 +643,7 @@ edge.
      - RO
      - 0x00000000
      - bit k is slice k's sticky error bit, set by a dropped export and
-       cleared only by a core reset
+       cleared only by a core reset; bits 31:8 read zero
    * - 0x100 + 8k
      - ``RETIRED<k>``
      - RO

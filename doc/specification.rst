@@ -37,8 +37,8 @@ match the ``clk`` insertion delay at the register block within the skew
 target.
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
-passes through a two-stage synchronizer of plain flops in the top for
-assertion as well as release, because every register has a synchronous reset
+passes through a two-stage synchronizer of flops without reset in the top
+for assertion as well as release, because every register has a synchronous reset
 or none. ASAP7 scan flops have no asynchronous reset. The synchronized core
 reset reaches all eight slices and the top's ``clk`` logic through the same
 number of registers, and they enter and leave reset at the same edge. A
@@ -79,7 +79,8 @@ Bit            Set by                  Cleared by
 allocated      ``smm_alloc``           ``smm_retire`` when the row is sent or
                                        skipped
 claimed        ``smm_merge`` (X0)      ``smm_alloc``
-done           ``smm_merge`` (write)   ``smm_alloc``
+done           ``smm_merge`` (write)   ``smm_alloc``, and ``smm_retire``
+                                       when the row is read or skipped
 live[3:0]      ``smm_merge`` (write)   ``smm_alloc``
 =============  ======================  =======================================
 
@@ -99,8 +100,7 @@ only whether a quad with a zero merged mask is marked killed, and with it
 whether a row of four killed quads is skipped. live[q] is the inverse of
 killed. A killed lane is sent with all bits zero. The clamp compares the
 32-bit patterns with the totalOrder predicate as given under Export and merge
-in Jejunum-SMM interface, and the settings held while the export is in X0
-apply to all four quads.
+in Jejunum-SMM interface, which also says which cycle's settings apply.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -211,9 +211,9 @@ and ``u_spine_near<k>`` beside the spine edge of slice k. The mid station
 registers the allocate payload, the settings and the core reset once, and
 the valid, credit and statistics bits once a slice. All slices therefore see
 the same reset depth, credit loop and configuration latency, and no hop is
-longer than about 350 um from either end of the spine. A credit takes about
-eight cycles from a slice to the distributor and back as an allocation, far
-below the 128 rows.
+longer than about 350 um from either end of the spine. A credit returned
+after edge c allows an allocation written at edge c+8, far below the 128
+rows.
 
 Writeback bus
 ~~~~~~~~~~~~~
@@ -588,7 +588,12 @@ has one slice of 4 rows, one quad with 1-bit masks and untimed channels, and
 folds the merge into a claim and a done step. The pipeline model has 4 rows,
 10 initial credits and data replaced by the identity of the export that wrote
 it. Neither models reset, the register block, settings changes, the clamp,
-the counters or more than one slice.
+the counters or more than one slice. The pipeline model issues a retire read
+when the read in flight, the output register and the skid, less this
+cycle's transfer, hold at most one row, deciding on this cycle's
+``retire_ready``. The design does not: it holds read data in the macro
+outputs, by the rule below, so that with the port held it reads three rows
+before the first transfer where the model reads two.
 
 The runs settled these rules, which the RTL follows:
 
@@ -597,14 +602,13 @@ The runs settled these rules, which the RTL follows:
   the row unallocated and is dropped.
 - An export that comes before its row's pulse but after the allocation is
   merged, and the core's own export after the pulse is then a duplicate.
-- The retire read is issued when the read in flight, the output register and
-  the skid, less this cycle's transfer, hold at most one row. The decision
-  uses this cycle's ``retire_ready``, because without it two entries give
-  half rate. The path from the ``retire_ready`` port to the read enables is
-  timed within the port's budget.
+- A retire read is issued whenever the head row is done with a live quad,
+  unless a read waits in the macro outputs and the skid entry is full.
+  ``retire_ready`` plays no part in that decision. The read data waits in
+  the macro outputs until the output register or the skid entry takes it.
 - A row leaves the table, and its credit is owed, when it is read or
-  skipped. Claimed and done stay set until the next allocation, so a late
-  duplicate is still dropped. A skip needs no buffer space and can happen
+  skipped, which also clears done. Claimed stays set until the next
+  allocation, so a late duplicate is still dropped. A skip needs no buffer space and can happen
   while the port is stalled.
 - Initial and returned credits come from one owed counter, so a retire in
   the first 128 cycles after reset loses no credit.
