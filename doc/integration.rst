@@ -101,9 +101,11 @@ latest output arrival from the first, and hold checks and the earliest
 output arrival from the second. The ``clk`` pin carries the level's
 insertion delay as a minimum and a maximum clock tree path. Every other
 input has setup and hold arcs to ``clk`` (the top's AXI inputs to
-``aclk``), and every output a clock-to-output arc. ``scan_en``, which the
-``func`` mode holds at 0, and the five unread bits ``export_data[11:7]``
-of the slice have no arcs. The top's views keep the setup arcs of
+``aclk``), and every output a clock-to-output arc. The five unread bits
+``export_data[11:7]`` of the slice have no arcs. The views are written with
+``scan_en`` free, so it has setup and hold arcs for the chip's ``shift``
+mode, and the chip's ``func`` mode must hold it at 0, as the block's own
+constraints do. The top's views keep the setup arcs of
 ``scan_in[7:0]``, which the ``shift`` mode times, so the chip's ``func``
 constraints must set the false path on them that the block's own do.
 
@@ -177,11 +179,11 @@ files source from their own folder, so the three files must stay together.
 File                           Mode    Settings
 =============================  ======  ==================================================
 ``smm_slice_func.sdc``         func    ``clk`` at 0.943 ns, ``scan_en`` held at 0
-``smm_slice_shift.sdc``        shift   ``clk`` at 10 ns, ``scan_en`` held at 1
+``smm_slice_shift.sdc``        shift   ``clk`` at 10 ns, ``scan_en`` free
 ``smm_slice_common.tcl``       both    driving cell, load, derates, port budgets
 ``smm_top_func.sdc``           func    ``clk`` at 0.943 ns, ``aclk`` at 1.886 ns,
                                        ``scan_en`` held at 0
-``smm_top_shift.sdc``          shift   both clocks at 10 ns, ``scan_en`` held at 1
+``smm_top_shift.sdc``          shift   both clocks at 10 ns, ``scan_en`` free
 ``smm_top_common.tcl``         both    driving cell, load, derates, port budgets,
                                        reset bounds
 =============================  ======  ==================================================
@@ -216,9 +218,16 @@ Ports                                                  Clock     Budget  Block k
 ``raster_*``                                           ``clk``   472 ps  443 ps
 ``wb_in_*``, ``wb_out_*``                              ``clk``   424 ps  491 ps
 ``axi_*``                                              ``aclk``  944 ps  914 ps
-``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``       ``clk``   472 ps  443 ps
+``scan_in[7:0]``, ``scan_out[7:0]``                    ``clk``   472 ps  443 ps
+``scan_en``, ``shift`` mode only                       ``clk``   472 ps  9,500 ps
 ``scan_in[8]``, ``scan_out[8]``                        ``aclk``  944 ps  914 ps
 =====================================================  ========  ======  ===========
+
+``scan_en`` is held at 0 in the ``func`` mode and left free in the
+``shift`` mode, whose 10 ns period its budget is part of. There the block
+keeps 9,500 ps for setup from the port to the ``SE`` pin of every scan flop
+and clock gate of both levels, and hold is checked from the minimum delay of
+0. The slice's own ``scan_en`` budget is 350 ps of the same period.
 
 In the ``func`` mode the setup check from ``scan_in[7:0]`` is dropped,
 because each of these inputs reaches only scan inputs of flops whose enable

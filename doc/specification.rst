@@ -48,7 +48,9 @@ is in reset. The cycle counts are given in Jejunum-SMM interface.
 
 Mode ``func`` runs both clocks at speed with ``scan_en`` low. Mode ``shift``
 runs both clocks at 10 ns (100 MHz) with ``scan_en`` high, and ``scan_en``
-drives the test enable of every clock gate.
+drives the test enable of every clock gate. The ``shift`` mode's constraints
+leave ``scan_en`` free, so that its change between shift and capture is
+timed at the shift period, from the port to every scan flop and clock gate.
 
 Slice
 -----
