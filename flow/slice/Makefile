@@ -122,21 +122,32 @@ route: cts
 # The ECO takes one round, or two in sessions of their own when the first
 # leaves less than the closure margins (eco.tcl). The stage ends with the
 # closure margins on its own extraction, in each mode, one corner a session
-# as sign-off times it, and fails when one is missed.
+# as sign-off times it, and fails when one is missed. The first round judges
+# its result in its own session, which read hold up to 1.6 ps better than
+# these sessions on closure-15 (export_data[18] at FF: +6.5 ps worst in the
+# round, +4.9 ps here), so a first round that the margins fail gets the
+# second round too, and the margins are judged again after it.
 MARGINS = MARGIN_CORNERS=$(FLOW)/common/corners.tcl MARGIN_DB=$(BUILD)/eco.odb MARGIN_SPEF=$(BUILD)/eco_after.spef \
 	MARGIN_REPORT=$(BUILD)/eco_margins.txt
+ECO_MARGINS = $(MARGINS) MARGIN_MODE=func MARGIN_CORNER=slow MARGIN_SDC=$(SDC) $(OPENROAD) ../common/margins.tcl && \
+	$(MARGINS) MARGIN_MODE=func MARGIN_CORNER=fast MARGIN_SDC=$(SDC) $(OPENROAD) ../common/margins.tcl && \
+	$(MARGINS) MARGIN_MODE=shift MARGIN_CORNER=slow MARGIN_SDC=$(dir $(SDC))smm_slice_shift.sdc $(OPENROAD) ../common/margins.tcl && \
+	$(MARGINS) MARGIN_MODE=shift MARGIN_CORNER=fast MARGIN_SDC=$(dir $(SDC))smm_slice_shift.sdc $(OPENROAD) ../common/margins.tcl && \
+	$(MARGINS) MARGIN_MODE=func MARGIN_CORNER=typical MARGIN_SDC=$(SDC) $(OPENROAD) ../common/margins.tcl
 eco: route
 	$(STAGE) eco --after route --outputs eco.odb eco_timing.txt eco_margins.txt \
 		--inputs eco.tcl hold_check.tcl $(SDC_INPUTS) $(dir $(SDC))smm_slice_shift.sdc $(FLOW)/common/open.tcl \
 		$(FLOW)/common/corners.tcl $(FLOW)/common/eco.tcl $(FLOW)/common/hold.tcl $(FLOW)/common/margins.tcl -- \
-		sh -c "rm -f $(BUILD)/eco_margins.txt $(BUILD)/eco_next.txt && $(OPENROAD) eco.tcl && \
-		{ ! grep -qx 'round 2' $(BUILD)/eco_next.txt || ECO_ROUND=2 $(OPENROAD) eco.tcl; } && \
-		grep -qx done $(BUILD)/eco_next.txt && \
-		$(MARGINS) MARGIN_MODE=func MARGIN_CORNER=slow MARGIN_SDC=$(SDC) $(OPENROAD) ../common/margins.tcl && \
-		$(MARGINS) MARGIN_MODE=func MARGIN_CORNER=fast MARGIN_SDC=$(SDC) $(OPENROAD) ../common/margins.tcl && \
-		$(MARGINS) MARGIN_MODE=shift MARGIN_CORNER=slow MARGIN_SDC=$(dir $(SDC))smm_slice_shift.sdc $(OPENROAD) ../common/margins.tcl && \
-		$(MARGINS) MARGIN_MODE=shift MARGIN_CORNER=fast MARGIN_SDC=$(dir $(SDC))smm_slice_shift.sdc $(OPENROAD) ../common/margins.tcl && \
-		$(MARGINS) MARGIN_MODE=func MARGIN_CORNER=typical MARGIN_SDC=$(SDC) $(OPENROAD) ../common/margins.tcl"
+		sh -c "rm -f $(BUILD)/eco_margins.txt $(BUILD)/eco_margins_round1.txt $(BUILD)/eco_next.txt && \
+		$(OPENROAD) eco.tcl && \
+		if grep -qx 'round 2' $(BUILD)/eco_next.txt; then \
+			ECO_ROUND=2 $(OPENROAD) eco.tcl && grep -qx done $(BUILD)/eco_next.txt && $(ECO_MARGINS); \
+		else \
+			grep -qx done $(BUILD)/eco_next.txt && { $(ECO_MARGINS) || { \
+			echo 'round 1 missed a closure margin as these sessions read it: a second round follows' && \
+			mv $(BUILD)/eco_margins.txt $(BUILD)/eco_margins_round1.txt && \
+			ECO_ROUND=2 $(OPENROAD) eco.tcl && grep -qx done $(BUILD)/eco_next.txt && $(ECO_MARGINS); }; }; \
+		fi"
 
 final: eco
 	$(STAGE) final --after eco --outputs final.odb final.def final.v \
