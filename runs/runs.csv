@@ -70,3 +70,4 @@ closure-14,b8b89d4,smm_slice,closure run: slice flow and sign-off PASS (29); sli
 closure-14,b8b89d4,smm_top,closure run: top flow PASS; sign-off FAIL on the record alone (cell area 3687.4 against 3601.9 within 72); flat timing PASS (setup +36.3 ps; hold +8.0 ps; skew 64.2 ps); every other own check PASS,38.3 (SS),0,11.3 (FF),0,0,138482,3687,31752,closure_runs.rst
 closure-14-after,619cebb,smm_top,on closure-14's build: slice signoff --release PASS (30); make handoff 41 files; make boundary-views FAIL (hold +10.8 ps at SS); make top-views FAIL (hold +13.1 ps at SS),38.3 (SS),0,11.3 (FF),0,0,138482,3687,31752,closure_runs.rst
 top-record-2,523f8c9,smm_top,signoff --record on closure-14's build: SIGNOFF PASS (29; lock included); runs/signoff.csv renewed (cell area 3687.4 um2),38.3 (SS),0,11.3 (FF),0,0,138482,3687,31752,closure_runs.rst
+closure-15,0b650f1,smm_slice,make signoff stopped in the slice's ECO stage: margins hold +4.9 ps at FF against +5 ps (export_data[18]); the round's own session read +6.5 ps; synthesis to route equal to closure-14's,29.9 (SS),0,4.9 (FF),0,0,12198,,,closure_runs.rst

@@ -14,7 +14,9 @@ extraction):
 | smm_slice_typical.lib, smm_slice_typical_early.lib | late and early view at TT (0.70 V, 25 C) |
 | smm_slice_fast.lib, smm_slice_fast_early.lib | late and early view at FF (0.77 V, 0 C) |
 
-Each view is OpenROAD's timing model of the func constraints, rewritten
+Each view is OpenROAD's timing model of the func constraints with
+`scan_en` left free, so that it has setup and hold arcs for a shift mode
+(a func mode holds it at 0), rewritten
 with the constraints' derates and driver, its setup and hold arcs as
 tables over the slew at the data pin (5 to 320 ps), the load counted once,
 and each output's latest (late view) or earliest (early view) arrival. The
@@ -29,7 +31,7 @@ the new build's views here and commit them with the change.
 The LEF comes from the slice build of the closure-5 run (commit 60dad81),
 which another build of the same scripts repeated byte for byte, and
 builds since have written it unchanged. The Liberty views come from the
-slice build slice-mirror-1 (closure-12's slice from the clock tree stage
-on), written by the views step of this commit. How to read them, which
+slice build of closure-15 (resumed at commit 7cea024, whose ECO stage ran
+two rounds), written by the views step of this commit. How to read them, which
 consumer reads which view, and what the views leave out are in Jejunum-SMM
 integration notes, section Hand-off views.
