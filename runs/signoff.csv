@@ -1,18 +1,18 @@
 name,figure,value
 smm_slice,bench_export_latency_cycles,7
 smm_slice,bench_halfwarps_per_kcycle,1000
-smm_slice,cell_area_um2,4332.99
+smm_slice,cell_area_um2,4333.54
 smm_slice,core_area_um2,12197.7
 smm_slice,die_area_um2,12717.5
 smm_slice,excepted_endpoints,0
-smm_slice,exceptions,2
-smm_slice,hold_slack_ns,0.008023
+smm_slice,exceptions,1
+smm_slice,hold_slack_ns,0.00802
 smm_slice,period_ns,0.943
-smm_slice,power_mw,100.96
-smm_slice,setup_slack_ns,0.028016
+smm_slice,power_mw,100.964
+smm_slice,setup_slack_ns,0.029643
 smm_slice,synth_cells,21004
-smm_slice,timed_endpoints,25170
-smm_slice,wire_length_um,329194
+smm_slice,timed_endpoints,30548
+smm_slice,wire_length_um,329049
 smm_top,bench_export_latency_cycles,7
 smm_top,bench_halfwarps_per_kcycle,1000
 smm_top,cell_area_um2,3687.38

@@ -25,24 +25,31 @@ handoff` wrote every view (runs/release_1_0.rst). Its commit stays
 buildable with `make signoff`.
 
 **Release 1.1 is not declared yet.** Its work, hand-off timing views that
-agree with the layout, is in place: the slice's Liberty views are now a
-late and an early view at each corner with checks over the data pin's
-slew, the top's flow reads both, and three own checks compare the views
-with the layout. closure-14, one `make signoff` of commit b8b89d4 from a
-clean checkout (2 h 48 min; runs/closure_runs.rst, runs/closure_14/),
-passed everything but the top's record group: the slice signs off (29
-passed), the top passes 28 groups, and its cell area of 3,687.4 um2 lies
-2.4% above the record of 3,601.9 um2, because the early views call for
-more hold pads. The record was renewed on that build by
-`signoff run signoff/smm_top.toml --record` (top-record-2: SIGNOFF PASS,
-29 passed, lock group included; runs/signoff.csv), and the top's
-allowance at slice pins was raised from 9 to 11 ps from closure-14's
-measurement, so release 1.1 waits for one more clean `make signoff`, then
-`--release` at both levels and `make handoff`.
+agree with the layout, is in place: closure-14 (commit b8b89d4, 2 h 48
+min; runs/closure_runs.rst, runs/closure_14/) passed everything but the
+top's record group, which top-record-2 then renewed on that build.
 
-The table's figures come from closure-14 (commit b8b89d4) unless a row
-names another run. The slice of closure-14 is closure-12's, byte for byte
-from the clock tree stage on.
+Since then the `shift` mode times `scan_en` at both levels: both shift SDCs
+leave it free, so sign-off times it from the port to the SE pin of every
+scan flop and clock gate at 10 ns; the slice's ECO repairs its hold; every
+Liberty view carries its arcs; and flat timing counts every SE pin that it
+reaches. That changes constraints, the slice's ECO and the views, so
+closure-14's figures do not describe the current commit. closure-15, a
+clean `make signoff` of commit 0b650f1, stopped in the slice's ECO stage
+(hold +4.9 ps at FF against the +5 ps margin; the round's own session read
++6.5 ps). With the ECO's second round now also called by the margins
+(commit 7cea024), the same build resumed from that stage: the slice passed
+its flow (two ECO rounds; setup +29.6 ps at SS, hold +8.0 ps at FF), its
+views check (`make slice-views`, +2.9 ps at most, `scan_en` within 2.7 ps)
+and its scan shift. Its sign-off failed only the rebuilt group (the views
+gained the `scan_en` arcs) and the record group (timed endpoints 30,548
+against 25,170: the 5,378 SE pins that `scan_en` now reaches). With the
+new views committed and the record renewed by slice-record-2 (below), the
+slice's figures in the table are closure-15's. The top's flow was still
+running when this was written: stages run about 2.3 times slower on this
+machine than closure-14's did, and the whole run takes longer than a
+working session, so the top's rows are still closure-14's (commit b8b89d4,
+before `scan_en` was timed). Each row names its run and commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -50,13 +57,13 @@ from the clock tree stage on.
 | Export to depth-test port, row at the head | at most 8 cycles | 7 (8 at two quad lanes) | closure-14 sign-off; `make lanes` |
 | Coverage, lines and branches | at least 90% | 100%, 100% | closure-14 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | all, at both levels (6 of the slice's drawn set aside by the tool's rules) | closure-14 sign-off |
-| Slice setup at SS, routed, func | slack not negative | +28.0 ps | closure-14 (equal to closure-12) |
-| Slice hold, routed | slack not negative | +8.0 ps at FF, +14.4 ps at SS | closure-14 |
-| Slice slew | 0.32 ns | no pin over; worst 0.2877 ns at SS | closure-14 |
-| Slice static IR drop | 1.0% | 0.402% VDD, 0.433% VSS | closure-14 |
-| Slice port skew, clock slew at TT | 47 ps; 60 ps | 28.4 ps at SS; 25.7 ps | closure-14 |
-| Slice register clock skew | none of its own (100 ps through the hierarchy) | 54.0 ps at SS | closure-14 |
-| Slice DRC, LVS | clean | clean | closure-14 |
+| Slice setup at SS, routed, func | slack not negative | +29.6 ps | closure-15 slice (7cea024), slice-record-2 |
+| Slice hold, routed | slack not negative | +8.0 ps at FF, +15.8 ps at SS (both modes) | closure-15 slice (7cea024), slice-record-2 |
+| Slice slew | 0.32 ns | no pin over; worst 0.269 ns at SS | closure-15 slice (7cea024), slice-record-2 |
+| Slice static IR drop | 1.0% | 0.402% VDD, 0.433% VSS | closure-15 slice (7cea024), slice-record-2 |
+| Slice port skew, clock slew at TT | 47 ps (func), 500 ps (shift); 60 ps | 28.4 ps at SS in func, 37.6 ps in shift, where every scan flop is a port register through `scan_en`; 25.9 ps | closure-15 slice (7cea024), slice-record-2 |
+| Slice register clock skew | none of its own (100 ps through the hierarchy) | 55.6 ps at SS | closure-15 slice (7cea024), slice-record-2 |
+| Slice DRC, LVS | clean | clean | closure-15 slice (7cea024), slice-record-2 |
 | Top setup at SS, routed, func | slack not negative | +38.3 ps (sign-off), +36.3 ps flat | closure-14 |
 | Top hold, routed | slack not negative | +11.3 ps at FF (sign-off); flat +8.0 ps at FF in both modes | closure-14 |
 | Top static IR drop | 2.0% | 0.903% VDD, 0.783% VSS | closure-14 |
@@ -66,7 +73,7 @@ from the clock tree stage on.
 | Flat timing, both modes, SS and FF | closure margins: setup +10 ps, hold +5 ps | setup +36.3 ps; hold +8.0 ps in both modes; every slice boundary met, worst u_slice0 +14.3 ps at FF | closure-14 |
 | Skew through the hierarchy | 100 ps | 64.2 ps at SS within clk, 43.4 ps at FF; 44.2 ps aclk to its clk partners | closure-14 |
 | Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass | closure-14 |
-| Slice views against the slice's own timing | no port more than 5 ps better | at most +2.7 ps (`make slice-views`) | closure-14 |
+| Slice views against the slice's own timing | no port more than 5 ps better | at most +2.9 ps; `scan_en` +2.7 ps (`make slice-views`) | closure-15 slice (7cea024) |
 | Top views against flat timing | no port more than 5 ps better | own ports within 2.5 ps; ports into the slices up to +13.1 ps (hold, SS): FAIL | closure-14 hand-off, `make top-views` |
 | Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 54.0% placed, 60.9% final (tests/design_figures.py) | closure-14 |
 | Top die | about 188 x 710 um | 192.9 x 723.3 um (139,541 um2) | closure-14 |
@@ -135,13 +142,27 @@ Closed, each with the run that shows it:
 - The slice's mirroring step (commit 102cea1) in place of
   `optimize_mirroring`, which release 1.0's record lists as open:
   slice-mirror-1 and closure-14 built it and signed off.
-- CI (`make check`): 9 passed, 0 failed at commit b8b89d4 in a clean copy
-  (6 min 36 s beside closure-14).
+- `scan_en` in the slice: the `shift` mode times it from the port to all
+  5,378 SE pins (setup and hold), the ECO repairs its hold (the first
+  round found -53.2 ps at FF into `u_alloc.beat_data[32]`, which no run had
+  timed before), and the views carry its arcs (closure-15, slice
+  sign-off by slice-record-2).
+- CI (`make check`): 9 passed, 0 failed at commit 16b7822 in a clean copy
+  (14 min 33 s beside closure-15's slice flow).
 
 Open:
-- Release 1.1 waits for a clean `make signoff` that passes at both levels
-  with the renewed record and the 11 ps allowance, then `--release` at
-  both levels and `make handoff`.
+- Release 1.1 waits for closure-15's top: its flow, sign-off (whose record
+  must be renewed for the new shift-mode endpoints, as the slice's was),
+  flat timing with the new `scan_en` count, then `--release` at both
+  levels and `make handoff`. On this machine a whole `make signoff` takes
+  longer than a working session; the build resumes by stage keys.
+- `scan_en` at the top: the top's sign-off and flat timing have not yet
+  run with it free, and flat timing's new `scan_en` self-test case
+  (9,990 ps late in shift) has not yet been seen to fail.
+- The slice's `scan_en` net is a chain of about 50 buffers from the
+  placement repair, each driving the next and about ten SE pins: 2.0 ns
+  from the port to the last pin at SS (1.1 ns at FF), within the 10 ns
+  shift period with 7.5 ns to spare, but no balanced tree.
 - `make top-views` fails on closure-14's hand-off: the top's own ports
   and resets agree within 2.5 ps, but ports that reach a slice read up to
   13.1 ps (hold, `retire<k>_data`, SS), 8.4 ps at TT and 5.4 ps at FF
