@@ -610,8 +610,8 @@ The runs settled these rules, which the RTL follows:
   the macro outputs until the output register or the skid entry takes it.
 - A row leaves the table, and its credit is owed, when it is read or
   skipped, which also clears done. Claimed stays set until the next
-  allocation, so a late duplicate is still dropped. A skip needs no buffer space and can happen
-  while the port is stalled.
+  allocation, so a late duplicate is still dropped. A skip needs no buffer
+  space and can happen while the port is stalled.
 - Initial and returned credits come from one owed counter, so a retire in
   the first 128 cycles after reset loses no credit.
 - A credit is owed when a row is read, not when it is transferred, so with
