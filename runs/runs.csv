@@ -73,3 +73,4 @@ top-record-2,523f8c9,smm_top,signoff --record on closure-14's build: SIGNOFF PAS
 closure-15,0b650f1,smm_slice,make signoff stopped in the slice's ECO stage: margins hold +4.9 ps at FF against +5 ps (export_data[18]); the round's own session read +6.5 ps; synthesis to route equal to closure-14's,29.9 (SS),0,4.9 (FF),0,0,12198,,,closure_runs.rst
 closure-15-resumed,7cea024,smm_slice,make signoff resumed from the slice ECO stage: two ECO rounds and every margin met; slice-views PASS (+2.9 ps); scan shift PASS; sign-off FAIL on rebuilt and record alone (scan_en's 5378 SE pins newly timed); top flow still running at landing,29.6 (SS),0,8.0 (FF),0,0,12198,4334,29333,closure_runs.rst
 slice-record-2,efd0fb8,smm_slice,signoff --record on closure-15's slice with its views committed: SIGNOFF PASS (29; lock and rebuilt included); runs/signoff.csv renewed (timed endpoints 30548; exceptions 1),29.6 (SS),0,8.0 (FF),0,0,12198,4334,29333,closure_runs.rst
+slice-release-2,8c83e18,smm_slice,signoff --release on closure-15's slice: SIGNOFF PASS (30; lock rebuilt and record included),29.6 (SS),0,8.0 (FF),0,0,12198,4334,29333,closure_runs.rst

@@ -44,8 +44,10 @@ views check (`make slice-views`, +2.9 ps at most, `scan_en` within 2.7 ps)
 and its scan shift. Its sign-off failed only the rebuilt group (the views
 gained the `scan_en` arcs) and the record group (timed endpoints 30,548
 against 25,170: the 5,378 SE pins that `scan_en` now reaches). With the
-new views committed and the record renewed by slice-record-2 (below), the
-slice's figures in the table are closure-15's. The top's flow was still
+new views committed and the record renewed by slice-record-2, the slice
+passed `--release` on the same build (slice-release-2, 30 passed,
+runs/closure_runs.rst), and the slice's figures in the table are
+closure-15's. The top's flow was still
 running when this was written: stages run about 2.3 times slower on this
 machine than closure-14's did, and the whole run takes longer than a
 working session, so the top's rows are still closure-14's (commit b8b89d4,
@@ -102,9 +104,10 @@ Closed, each with the run that shows it:
   (closure-14's sign-off of both levels).
 - Slice flow (flow/slice/) to GDS and views: macro placement from the
   data flow, power grid, scan, clock tree, route and an ECO stage that
-  fails on a missed closure margin. closure-14's slice, equal to
-  closure-12's from the clock tree stage on, signs off with setup +28.0 ps
-  at SS and hold +8.0 ps at FF, and passes `--release` (30 passed).
+  fails on a missed closure margin, with a second round when the first
+  misses one. closure-15's slice (commit 7cea024) signs off with setup
+  +29.6 ps at SS and hold +8.0 ps at FF, and passes `--release` (30
+  passed).
 - Top flow (flow/top/) to GDS: placement regions, the spine's clock trunk
   and bands tuned to the slices' insertion delay, hold pads behind the
   port buffers, a power grid of M7 pairs, M8 straps and M9 bands under
@@ -121,9 +124,9 @@ Closed, each with the run that shows it:
   the constraints' derates and driver, checks over the data pin's slew,
   the load counted once and the whole insertion delay (flow/common/
   views.tcl, shared with the top's hand-off step). `make slice-views`,
-  in `make signoff` and `make handoff`, finds no port more than 2.7 ps
-  better than the slice's own timing (closure-14; release 1.0's views
-  read up to 29.5 ps better). The views are committed in views/smm_slice/
+  in `make signoff` and `make handoff`, finds no port more than 2.9 ps
+  better than the slice's own timing (closure-15's slice; release 1.0's
+  views read up to 29.5 ps better). The views are committed in views/smm_slice/
   and held by the slice's rebuilt group.
 - Which view each consumer reads (specification, "Timing views"): the
   top's flow and chip integration read both; the top's sign-off, which
@@ -138,7 +141,9 @@ Closed, each with the run that shows it:
   checks (one arc shifted by 30 ps).
 - Repeatability: thread counts are fixed in every stage key; closure-14's
   slice stages equal slice-mirror-1's, and the top's synthesis,
-  floorplan and power grid equal closure-12's (runs/closure_runs.rst).
+  floorplan and power grid equal closure-12's, and closure-15's slice
+  stages from synthesis to route, built on another machine, equal
+  closure-14's byte for byte (runs/closure_runs.rst).
 - The slice's mirroring step (commit 102cea1) in place of
   `optimize_mirroring`, which release 1.0's record lists as open:
   slice-mirror-1 and closure-14 built it and signed off.
@@ -200,7 +205,9 @@ top's function checks 373 s, the slice's 101 s, each early sign-off under
 90 s.
 
 Other targets: `make signoff` (every level to GDS, both sign-offs and
-every own check, outside CI; 2 h 48 min for closure-14), `make handoff`
+every own check, outside CI; 2 h 48 min for closure-14, and over a
+working session on the slower machine of closure-15, whose slice flow
+alone took 2 h with two ECO rounds), `make handoff`
 (the hand-off views in build/handoff/), `make slice-views` (the slice's
 Liberty views against its own timing), `make top-views` (the top's
 hand-off views against flat timing), `make boundary-views` (the slice pins
