@@ -631,8 +631,9 @@ def self_test(args, kit):
 
     def attempt(case):
         title, name, bad, expected = case
-        options = dict(good, **{"--modes": "func", "--corners": "slow", "--jobs": "1",
-                                "--out": shown(folder / name)}, **bad)
+        # a case's own options take the place of the defaults
+        options = {**good, "--modes": "func", "--corners": "slow", "--jobs": "1",
+                   "--out": shown(folder / name), **bad}
         command = ["tests/flat_timing.py"] + [word for pair in options.items() for word in pair]
         started = time.time()
         result = subprocess.run([sys.executable] + command, cwd=ROOT, capture_output=True, text=True)

@@ -13,7 +13,9 @@ SHIFT_PERIOD_NS = 10
 THREADS = 2
 PATTERN_MARGIN = 64
 STATE_SAMPLES = 16
-TIME_LIMIT_SECONDS = 1200
+# for each tool run: the top's verilation alone took 1,589 s in closure-15,
+# on a machine about 2.3 times slower than closure-14's, beside other runs
+TIME_LIMIT_SECONDS = 3600
 SLICE_CHAINS = 4
 
 
