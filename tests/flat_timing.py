@@ -267,7 +267,7 @@ def arguments(argv):
     parser.add_argument("--report-only", action="store_true", help="print the figures without judging slack and skew")
     parser.add_argument("--self-test", action="store_true", help="run the bad-input cases and expect each to fail")
     parser.add_argument("--scan-en-delay", type=float, help="a bad input for the self-test: scan_en's -max input "
-                        "delay on clk in ps, in place of the SDC's")
+                        "delay in ps on the SDC's clk reference, in place of the SDC's")
     args = parser.parse_args(argv)
     for name in ("slice_db", "top_db", "slice_netlist", "slice_spef", "top_netlist", "top_spef", "out"):
         if getattr(args, name) is not None:
@@ -625,7 +625,7 @@ def self_test(args, kit):
         ("time-out of 20 s", "timeout", {"--timeout": "20"}, "ran past 20 s"),
         ("u_slice5 SPEF with every R and C four times over", "slow_spef",
          {"--instance-spef": f"u_slice5={shown(slow_spef)}"}, "slack under the closure margin"),
-        ("scan_en arriving 9,990 ps after clk in shift", "scan_en_late",
+        ("scan_en arriving 9,990 ps after the SDC's clk reference in shift", "scan_en_late",
          {"--scan-en-delay": "9990", "--modes": "shift"}, "scan_en setup"),
     ]
 

@@ -68,9 +68,11 @@ quietly "reading $sdc" {read_sdc $sdc}
 
 # The shift mode's constraints leave scan_en free, so it is timed from the
 # port to the SE pin of every scan flop and clock gate. The self-test's bad
-# input gives it a late arrival.
+# input gives it a late arrival, on the same clock reference as the SDC's
+# (the procedure that the SDC itself calls), so that only the late arrival
+# changes and its early one stays the SDC's.
 if {[info exists scan_en_delay]} {
-  set_input_delay -max $scan_en_delay -clock clk [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -max $scan_en_delay [get_ports scan_en]
 }
 
 # The SDC's set_load on the top's ports is timed wrongly until the SPEF
