@@ -34,6 +34,10 @@ closure-14          one ``make signoff`` of commit b8b89d4 from a clean
                     before the top's sign-off ended
 top-route-6         an earlier top build with the same power grid scripts,
                     for the count of bump pads
+closure-15          one ``make signoff`` of commit 0b650f1, resumed at
+                    7cea024 and 866dcdc, with ``scan_en`` free in the
+                    ``shift`` mode: only for the ``scan_en`` figures below;
+                    the hand-off was not written from it
 ==================  ==========================================================
 
 Hand-off views
@@ -228,6 +232,20 @@ Ports                                                  Clock     Budget  Block k
 keeps 9,500 ps for setup from the port to the ``SE`` pin of every scan flop
 and clock gate of both levels, and hold is checked from the minimum delay of
 0. The slice's own ``scan_en`` budget is 350 ps of the same period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 12 24
+
+   * - Figure
+     - Value
+     - Limit
+     - Run
+   * - ``scan_en`` to every ``SE`` pin in flat timing, ``shift`` mode
+       (47,039 scan flops, 92 clock gates): setup at SS, hold at FF
+     - +6,652.6 ps, +30.2 ps
+     - not negative
+     - closure-15
 
 In the ``func`` mode the setup check from ``scan_in[7:0]`` is dropped,
 because each of these inputs reaches only scan inputs of flops whose enable

@@ -74,3 +74,7 @@ closure-15,0b650f1,smm_slice,make signoff stopped in the slice's ECO stage: marg
 closure-15-resumed,7cea024,smm_slice,make signoff resumed from the slice ECO stage: two ECO rounds and every margin met; slice-views PASS (+2.9 ps); scan shift PASS; sign-off FAIL on rebuilt and record alone (scan_en's 5378 SE pins newly timed); top flow still running at landing,29.6 (SS),0,8.0 (FF),0,0,12198,4334,29333,closure_runs.rst
 slice-record-2,efd0fb8,smm_slice,signoff --record on closure-15's slice with its views committed: SIGNOFF PASS (29; lock and rebuilt included); runs/signoff.csv renewed (timed endpoints 30548; exceptions 1),29.6 (SS),0,8.0 (FF),0,0,12198,4334,29333,closure_runs.rst
 slice-release-2,8c83e18,smm_slice,signoff --release on closure-15's slice: SIGNOFF PASS (30; lock rebuilt and record included),29.6 (SS),0,8.0 (FF),0,0,12198,4334,29333,closure_runs.rst
+closure-15-top,866dcdc,smm_top,make signoff resumed from the top's ECO stage on closure-15's build: top flow to GDS (ECO 5343 s; 0 router markers); flat timing PASS with scan_en timed to 47039 scan flop and 92 clock gate SE pins; top sign-off FAIL on record alone (timed endpoints 49425; exceptions 6); top scan shift FAIL on its 1200 s time-out in verilation,15.7 (SS),0,6.8 (FF),0,0,138482,3707,32157,closure_runs.rst
+scan-shift-top-2,f16d0cd,smm_top,tests/scan_shift.py on closure-15's top with 3600 s a tool run: PASS (9 chains; 47039 flops; 1452 s),15.7 (SS),0,6.8 (FF),0,0,138482,3707,32157,closure_runs.rst
+flat-self-test-1,64f0471,smm_top,tests/flat_timing.py --self-test on closure-15's build: PASS (all 7 bad inputs stopped the run; scan_en 9990 ps late fails on setup alone at -2865.4 ps),15.7 (SS),0,6.8 (FF),0,0,138482,3707,32157,closure_runs.rst
+top-record-3,866dcdc,smm_top,signoff --record on closure-15's top: SIGNOFF PASS (28; lock not applicable in that checkout); runs/signoff.csv renewed (timed endpoints 49425; exceptions 6; setup 0.015651 ns),15.7 (SS),0,6.8 (FF),0,0,138482,3707,32157,closure_runs.rst

@@ -13,7 +13,7 @@ hardened partition with eleven two-port SRAMs placed eight times, and
 `smm_top`, the spine with the raster port, tile distributor, spine stations,
 AXI4-Lite register block, counters and the ends of the writeback bus.
 
-![smm_top routed](runs/smm_top_route.png)
+![smm_top routed, closure-15](runs/smm_top_route.png)
 
 ## Status
 
@@ -33,32 +33,30 @@ Since then the `shift` mode times `scan_en` at both levels: both shift SDCs
 leave it free, so sign-off times it from the port to the SE pin of every
 scan flop and clock gate at 10 ns; the slice's ECO repairs its hold; every
 Liberty view carries its arcs; and flat timing counts every SE pin that it
-reaches. That changes constraints, the slice's ECO and the views, so
-closure-14's figures do not describe the current commit. closure-15, a
-clean `make signoff` of commit 0b650f1, stopped in the slice's ECO stage
-(hold +4.9 ps at FF against the +5 ps margin; the round's own session read
-+6.5 ps). With the ECO's second round now also called by the margins
-(commit 7cea024), the same build resumed from that stage: the slice passed
-its flow (two ECO rounds; setup +29.6 ps at SS, hold +8.0 ps at FF), its
-views check (`make slice-views`, +2.9 ps at most, `scan_en` within 2.7 ps)
-and its scan shift. Its sign-off failed only the rebuilt group (the views
-gained the `scan_en` arcs) and the record group (timed endpoints 30,548
-against 25,170: the 5,378 SE pins that `scan_en` now reaches). With the
-new views committed and the record renewed by slice-record-2, the slice
-passed `--release` on the same build (slice-release-2, 30 passed,
-runs/closure_runs.rst), and the slice's figures in the table are
-closure-15's. The top's flow was still
-running when this was written: stages run about 2.3 times slower on this
-machine than closure-14's did, and the whole run takes longer than a
-working session, so the top's rows are still closure-14's (commit b8b89d4,
-before `scan_en` was timed). Each row names its run and commit.
+reaches. closure-15 built both levels with it: a clean `make signoff` of
+commit 0b650f1 that stopped in the slice's ECO (hold +4.9 ps at FF against
+the +5 ps margin), resumed at commit 7cea024 (the ECO's second round also
+called by the margins) for the slice, and at commit 866dcdc (flow,
+constraints and views as at 7cea024) for the top. The figures in the table
+are closure-15's. Both levels signed off on that build: the slice by
+slice-record-2 and slice-release-2 (`--release`, 30 passed), the top by
+top-record-3 (`--record`), after the closure run's own top sign-off had
+failed only its record group (timed endpoints 49,425 against 45,310, the
+newly timed SE pins; exceptions 6 against 7; setup +15.7 ps against
++38.3 ps). Flat timing closed both modes at SS and FF with the closure
+margins and reached all 47,039 scan flop and 92 clock gate SE pins from
+`scan_en` (worst setup +6,652.6 ps at SS, hold +30.2 ps at FF). The
+closure run's top scan shift ran past its 1,200 s time-out in verilation
+on this machine and passed on the same build with 3,600 s (commit f16d0cd).
+Stages run about 2.3 times slower on this machine than closure-14's did
+(runs/closure_runs.rst). Each row names its run and commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 1000 half-warps per 1000 cycles | 1000 | closure-14 sign-off, both levels |
-| Export to depth-test port, row at the head | at most 8 cycles | 7 (8 at two quad lanes) | closure-14 sign-off; `make lanes` |
-| Coverage, lines and branches | at least 90% | 100%, 100% | closure-14 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | all, at both levels (6 of the slice's drawn set aside by the tool's rules) | closure-14 sign-off |
+| Throughput | at least 1000 half-warps per 1000 cycles | 1000 | closure-15 sign-off, both levels |
+| Export to depth-test port, row at the head | at most 8 cycles | 7 (8 at two quad lanes) | closure-15 sign-off; `make lanes` |
+| Coverage, lines and branches | at least 90% | 100%, 100% at both levels | closure-15 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | all, at both levels (30 of 30 and 20 of 20; 1 of the slice's drawn set aside by the tool's rules) | closure-15 sign-off |
 | Slice setup at SS, routed, func | slack not negative | +29.6 ps | closure-15 slice (7cea024), slice-record-2 |
 | Slice hold, routed | slack not negative | +8.0 ps at FF, +15.8 ps at SS (both modes) | closure-15 slice (7cea024), slice-record-2 |
 | Slice slew | 0.32 ns | no pin over; worst 0.269 ns at SS | closure-15 slice (7cea024), slice-record-2 |
@@ -66,24 +64,24 @@ before `scan_en` was timed). Each row names its run and commit.
 | Slice port skew, clock slew at TT | 47 ps (func), 500 ps (shift); 60 ps | 28.4 ps at SS in func, 37.6 ps in shift, where every scan flop is a port register through `scan_en`; 25.9 ps | closure-15 slice (7cea024), slice-record-2 |
 | Slice register clock skew | none of its own (100 ps through the hierarchy) | 55.6 ps at SS | closure-15 slice (7cea024), slice-record-2 |
 | Slice DRC, LVS | clean | clean | closure-15 slice (7cea024), slice-record-2 |
-| Top setup at SS, routed, func | slack not negative | +38.3 ps (sign-off), +36.3 ps flat | closure-14 |
-| Top hold, routed | slack not negative | +11.3 ps at FF (sign-off); flat +8.0 ps at FF in both modes | closure-14 |
-| Top static IR drop | 2.0% | 0.903% VDD, 0.783% VSS | closure-14 |
-| Top slew | 0.32 ns | no pin over; worst 0.2803 ns at SS | closure-14 |
-| Top DRC, LVS, router markers, overflow | clean, none | clean; 0 after route and after the ECO; 0 | closure-14 |
-| Top sign-off record | within 2% of runs/signoff.csv | cell area 3,687.4 um2 against 3,601.9 (2.4%): FAIL; renewed by top-record-2 on the same build | closure-14 |
-| Flat timing, both modes, SS and FF | closure margins: setup +10 ps, hold +5 ps | setup +36.3 ps; hold +8.0 ps in both modes; every slice boundary met, worst u_slice0 +14.3 ps at FF | closure-14 |
-| Skew through the hierarchy | 100 ps | 64.2 ps at SS within clk, 43.4 ps at FF; 44.2 ps aclk to its clk partners | closure-14 |
-| Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass | closure-14 |
+| Top setup at SS, routed, func | slack not negative | +15.7 ps (sign-off), +26.7 ps flat | closure-15 top (866dcdc), top-record-3 |
+| Top hold, routed | slack not negative | +6.8 ps at FF, +15.8 ps at SS (sign-off, both modes); flat +6.8 ps at FF in both modes | closure-15 top (866dcdc), top-record-3 |
+| Top static IR drop | 2.0% | 0.903% VDD, 0.783% VSS | closure-15 top (866dcdc), top-record-3 |
+| Top slew | 0.32 ns | no pin over; worst 0.3004 ns at SS | closure-15 top (866dcdc), top-record-3 |
+| Top DRC, LVS, router markers, overflow | clean, none | clean; 0 after route and after the ECO; 0 | closure-15 top (866dcdc), top-record-3 |
+| Top sign-off record | within 2% of runs/signoff.csv | exceptions 6 against 7, timed endpoints 49,425 against 45,310, setup +15.7 ps against +38.3 ps: FAIL in the closure run; renewed by top-record-3 on the same build | closure-15 top (866dcdc) |
+| Flat timing, both modes, SS and FF | closure margins: setup +10 ps, hold +5 ps | setup +26.7 ps; hold +6.8 ps in both modes; every slice boundary met, worst u_slice0 +13.2 ps (hold, FF); `scan_en` to every SE pin: setup +6,652.6 ps at SS, hold +30.2 ps at FF | closure-15 (866dcdc) |
+| Skew through the hierarchy | 100 ps | 73.1 ps at SS within clk, 46.6 ps at FF; 49.4 ps aclk to its clk partners | closure-15 (866dcdc) |
+| Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass (the top after its time-out was raised) | closure-15; scan-shift-top-2 (f16d0cd) |
 | Slice views against the slice's own timing | no port more than 5 ps better | at most +2.9 ps; `scan_en` +2.7 ps (`make slice-views`) | closure-15 slice (7cea024) |
 | Top views against flat timing | no port more than 5 ps better | own ports within 2.5 ps; ports into the slices up to +13.1 ps (hold, SS): FAIL | closure-14 hand-off, `make top-views` |
-| Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 54.0% placed, 60.9% final (tests/design_figures.py) | closure-14 |
-| Top die | about 188 x 710 um | 192.9 x 723.3 um (139,541 um2) | closure-14 |
+| Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 54.0% placed, 60.9% final (tests/design_figures.py) | closure-15 |
+| Top die | about 188 x 710 um | 192.9 x 723.3 um (139,541 um2) | closure-15 |
 | Placed cells, taps and SRAMs apart | estimates: slice 27,000, top 15,000, whole about 231,000 | slice 22,308, top 25,917, whole 204,381; 88 SRAMs (11 a slice) | closure-12 place stages, 9ae7b5f (specification, "Cells, threshold voltage and skew", gives closure-2's 25,923 for the top) |
 
-tests/design_figures.py on closure-14's databases: SLVT is 8.7% of the
-slice's 29,326 cells, 6.4% of the top's own 31,752 and 8.4% of the whole
-(266,360 cells with fill and taps).
+tests/design_figures.py on closure-15's databases: SLVT is 8.7% of the
+slice's 29,333 cells, 6.3% of the top's own 32,157 and 8.4% of the whole
+(266,821 cells with fill and taps).
 
 Every figure that involves the SRAM rests on its typical-only Liberty
 view, so all timing and power figures are estimates.
@@ -112,12 +110,14 @@ Closed, each with the run that shows it:
   and bands tuned to the slices' insertion delay, hold pads behind the
   port buffers, a power grid of M7 pairs, M8 straps and M9 bands under
   bump pads, and an ECO stage on the routed top's own extraction.
-  closure-14: setup +38.3 ps at SS, hold +11.3 ps at FF, no overflow and
-  no router marker, every sign-off group but the record.
+  closure-15 (commit 866dcdc): setup +15.7 ps at SS, hold +6.8 ps at FF,
+  no overflow and no router marker, every sign-off group but the record
+  in the closure run, and SIGNOFF PASS with the record renewed
+  (top-record-3).
 - Flat timing of both levels closes both modes at SS and FF with the
   closure margins, all eight instances on the one slice constraint set
-  (closure-14: setup +36.3 ps, hold +8.0 ps, worst slice boundary
-  +14.3 ps, skew within `clk` 64.2 ps).
+  (closure-15: setup +26.7 ps, hold +6.8 ps, worst slice boundary
+  +13.2 ps, skew within `clk` 73.1 ps).
 - The one rebudget of the slice constraint set, from flat-timing-2
   (runs/rebudget.rst).
 - Slice views: a late and an early Liberty view at SS, TT and FF, with
@@ -147,23 +147,34 @@ Closed, each with the run that shows it:
 - The slice's mirroring step (commit 102cea1) in place of
   `optimize_mirroring`, which release 1.0's record lists as open:
   slice-mirror-1 and closure-14 built it and signed off.
-- `scan_en` in the slice: the `shift` mode times it from the port to all
-  5,378 SE pins (setup and hold), the ECO repairs its hold (the first
-  round found -53.2 ps at FF into `u_alloc.beat_data[32]`, which no run had
-  timed before), and the views carry its arcs (closure-15, slice
-  sign-off by slice-record-2).
+- `scan_en` at both levels: the `shift` mode times it from the port to
+  every SE pin of the scan flops and clock gates (setup and hold). In the
+  slice, 5,378 SE pins; its ECO repairs their hold (the first round found
+  -53.2 ps at FF into `u_alloc.beat_data[32]`, which no run had timed
+  before), and the views carry the arcs (slice-record-2). At the top, the
+  sign-off times it through those views (top-record-3), and flat timing
+  reaches all 47,039 scan flop and 92 clock gate SE pins: setup
+  +6,652.6 ps at SS against the 9,500 ps that the block keeps, hold
+  +30.2 ps at FF (closure-15). Flat timing fails on an SE pin left untimed
+  or under the margins; its self-test case with `scan_en` 9,990 ps late
+  fails on that setup alone (-2,865.4 ps; commit 64f0471).
 - CI (`make check`): 9 passed, 0 failed at commit 16b7822 in a clean copy
   (14 min 33 s beside closure-15's slice flow).
 
 Open:
-- Release 1.1 waits for closure-15's top: its flow, sign-off (whose record
-  must be renewed for the new shift-mode endpoints, as the slice's was),
-  flat timing with the new `scan_en` count, then `--release` at both
-  levels and `make handoff`. On this machine a whole `make signoff` takes
-  longer than a working session; the build resumes by stage keys.
-- `scan_en` at the top: the top's sign-off and flat timing have not yet
-  run with it free, and flat timing's new `scan_en` self-test case
-  (9,990 ps late in shift) has not yet been seen to fail.
+- Release 1.1 is not declared: on closure-15's build, the top's
+  `--release` (which also compares the lock group; top-record-3 ran in a
+  checkout where that group does not apply), `make handoff`, `make
+  top-views` and `make boundary-views` are still to run, and the
+  integration notes' figures are still closure-14's hand-off. The closure run itself ended
+  `closure: FAIL` on two steps (the top's record, renewed by top-record-3,
+  and the top's scan shift time-out, passed by scan-shift-top-2 after the
+  limit was raised); no single `make signoff` of the current commit has
+  passed end to end, since on this machine a whole run takes longer than a
+  working session and resumes by stage keys.
+- The top's setup at SS is +15.7 ps (closure-14: +38.3 ps), on
+  `raster_data[31]` into the raster port's register: above the flow's
+  +10 ps margin, so the ECO repaired hold alone.
 - The slice's `scan_en` net is a chain of about 50 buffers from the
   placement repair, each driving the next and about ten SE pins: 2.0 ns
   from the port to the last pin at SS (1.1 ns at FF), within the 10 ns
@@ -181,7 +192,7 @@ Open:
 - Every timing and power figure through an SRAM rests on its typical-only
   Liberty view and is an estimate.
 - The top's ECO stage routes the whole top again (32 minutes in
-  closure-14). Given a database read from disk, the router routes every
+  closure-14, 89 minutes in closure-15 on the slower machine). Given a database read from disk, the router routes every
   net again, and keeping the old wires gave 412,691 violations in its
   first pass (top-route-4). Running route and ECO in one session was not
   tried.
@@ -205,9 +216,11 @@ top's function checks 373 s, the slice's 101 s, each early sign-off under
 90 s.
 
 Other targets: `make signoff` (every level to GDS, both sign-offs and
-every own check, outside CI; 2 h 48 min for closure-14, and over a
-working session on the slower machine of closure-15, whose slice flow
-alone took 2 h with two ECO rounds), `make handoff`
+every own check, outside CI; 2 h 48 min for closure-14; on the slower
+machine of closure-15 the slice flow took 2 h with two ECO rounds, the
+top's clock tree, route and ECO stages 51, 80 and 89 minutes and the top's
+sign-off 84 minutes, so a whole run outlasts a working session and resumes
+by stage keys), `make handoff`
 (the hand-off views in build/handoff/), `make slice-views` (the slice's
 Liberty views against its own timing), `make top-views` (the top's
 hand-off views against flat timing), `make boundary-views` (the slice pins
