@@ -40,7 +40,8 @@ called by the margins) for the slice, and at commit 866dcdc (flow,
 constraints and views as at 7cea024) for the top. The figures in the table
 are closure-15's. Both levels signed off on that build: the slice by
 slice-record-2 and slice-release-2 (`--release`, 30 passed), the top by
-top-record-3 (`--record`), after the closure run's own top sign-off had
+top-record-3 (`--record`) and top-release-2 (`--release`, 30 passed,
+lock and record included), after the closure run's own top sign-off had
 failed only its record group (timed endpoints 49,425 against 45,310, the
 newly timed SE pins; exceptions 6 against 7; setup +15.7 ps against
 +38.3 ps). Flat timing closed both modes at SS and FF with the closure
@@ -74,7 +75,7 @@ Stages run about 2.3 times slower on this machine than closure-14's did
 | Skew through the hierarchy | 100 ps | 73.1 ps at SS within clk, 46.6 ps at FF; 49.4 ps aclk to its clk partners | closure-15 (866dcdc) |
 | Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass (the top after its time-out was raised) | closure-15; scan-shift-top-2 (f16d0cd) |
 | Slice views against the slice's own timing | no port more than 5 ps better | at most +2.9 ps; `scan_en` +2.7 ps (`make slice-views`) | closure-15 slice (7cea024) |
-| Top views against flat timing | no port more than 5 ps better | own ports within 2.5 ps; ports into the slices up to +13.1 ps (hold, SS): FAIL | closure-14 hand-off, `make top-views` |
+| Top views against flat timing | no port more than 5 ps better | own ports within 2.8 ps; ports into the slices up to +13.3 ps (hold, SS); `scan_en` +7.0 ps (setup, shift, SS): FAIL | closure-15 hand-off (64f0471), `make top-views` |
 | Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 54.0% placed, 60.9% final (tests/design_figures.py) | closure-15 |
 | Top die | about 188 x 710 um | 192.9 x 723.3 um (139,541 um2) | closure-15 |
 | Placed cells, taps and SRAMs apart | estimates: slice 27,000, top 15,000, whole about 231,000 | slice 22,308, top 25,917, whole 204,381; 88 SRAMs (11 a slice) | closure-12 place stages, 9ae7b5f (specification, "Cells, threshold voltage and skew", gives closure-2's 25,923 for the top) |
@@ -132,9 +133,10 @@ Closed, each with the run that shows it:
   top's flow and chip integration read both; the top's sign-off, which
   takes one Liberty a corner for a hardened block, reads the late view at
   SS and TT and the early view at FF.
-- Hand-off (`make handoff` on closure-14's build at commit 619cebb): 41
-  files, 577.6 MB, with a manifest; the top's views keep the setup arcs of
-  `scan_in[7:0]` for the shift mode.
+- Hand-off (`make handoff` on closure-15's build at commit 64f0471): 41
+  files, 579.6 MB, with a manifest; the top's views keep the setup arcs of
+  `scan_in[7:0]` for the shift mode and carry `scan_en`'s setup and hold
+  arcs.
 - Own checks, each seen to fail on a bad input: scan shift through every
   chain of both levels, four-state reset, lane latency, floorplan and
   regions, the scan-input proof, flat timing and skew, and the three view
@@ -162,11 +164,13 @@ Closed, each with the run that shows it:
   (14 min 33 s beside closure-15's slice flow).
 
 Open:
-- Release 1.1 is not declared: on closure-15's build, the top's
-  `--release` (which also compares the lock group; top-record-3 ran in a
-  checkout where that group does not apply), `make handoff`, `make
-  top-views` and `make boundary-views` are still to run, and the
-  integration notes' figures are still closure-14's hand-off. The closure run itself ended
+- Release 1.1 is not declared. On closure-15's build `make handoff`
+  wrote every view with its manifest (41 files, 579.6 MB, commit
+  64f0471), but the integration notes' hand-off figures are still
+  closure-14's, and `make top-views` and `make boundary-views` still fail
+  (below). Both levels pass `--release` on closure-15's build
+  (slice-release-2, top-release-2, 30 passed each, lock and record
+  included). The closure run itself ended
   `closure: FAIL` on two steps (the top's record, renewed by top-record-3,
   and the top's scan shift time-out, passed by scan-shift-top-2 after the
   limit was raised); no single `make signoff` of the current commit has
@@ -179,16 +183,22 @@ Open:
   placement repair, each driving the next and about ten SE pins: 2.0 ns
   from the port to the last pin at SS (1.1 ns at FF), within the 10 ns
   shift period with 7.5 ns to spare, but no balanced tree.
-- `make top-views` fails on closure-14's hand-off: the top's own ports
-  and resets agree within 2.5 ps, but ports that reach a slice read up to
-  13.1 ps (hold, `retire<k>_data`, SS), 8.4 ps at TT and 5.4 ps at FF
-  better than flat timing; the cause was not found (doc/integration.rst,
-  Hand-off views).
-- `make boundary-views` fails its 5 ps bound: the top's flow reads hold at
-  the slice pins up to 10.8 ps better than flat timing at SS (6.3 ps at
-  FF), most of it the port budgets' reference register, and sign-off's
-  one-view reading up to 34.5 ps better for hold at SS. It runs by hand,
-  not in `make signoff`.
+- `make top-views` fails on closure-15's hand-off: the top's own ports
+  agree within 2.8 ps, but ports that reach a slice read up to 13.3 ps
+  (hold, `retire<k>_data`, SS) and 8.5 ps at TT better than flat timing
+  (none over 5 ps at FF), and `scan_en` reads 7.0 ps better for setup in
+  the shift mode at SS; the cause was not found (doc/integration.rst,
+  Hand-off views, gives closure-14's figures).
+- `make boundary-views` fails its 5 ps bound: on closure-15 the top's flow
+  reads hold at the slice pins up to 19.5 ps better than flat timing at SS
+  (`u_slice6/export_data[26]`; closure-14: 10.8 ps), and sign-off's
+  one-view reading up to 34.7 ps better for hold. It runs by hand, not in
+  `make signoff`.
+- The view-writing sessions' summary line reads `setup wns -2378.9` (top)
+  and `-1505.2` (slice) at SS: written from the func constraints with
+  `scan_en` free, it times the enable at the func period. The views are
+  as intended (a session by hand read +42.0 ps on the slice with
+  `scan_en` held at 0), but the line misleads a reader.
 - Every timing and power figure through an SRAM rests on its typical-only
   Liberty view and is an estimate.
 - The top's ECO stage routes the whole top again (32 minutes in
