@@ -45,6 +45,9 @@ STEPS = [
     ("scan-inputs", ["python3", "tests/scan_inputs.py"], ["top-flow"], 1),
     ("flat-timing", ["python3", "tests/flat_timing.py", "--jobs", "2"], ["top-flow"], 2),
     ("design-figures", ["python3", "tests/design_figures.py"], ["top-flow"], 1),
+    # hold at the slice pins as the top's flow reads it, within the allowance it pads by
+    ("boundary-allowance", ["python3", "tests/boundary_views.py", "--judge", "allowance", "--jobs", "2"],
+     ["flat-timing"], 2),
 ]
 
 # the verdict line of each check, the last line that names a result

@@ -64,3 +64,7 @@ built = "build/slice/views/*.lef"
 [[rebuilt]]
 committed = "views/smm_slice/*.lib"
 built = "build/slice/views/*.lib"
+
+[[rebuilt]]
+committed = "views/smm_slice/*_latency.tsv"
+built = "build/slice/views/*_latency.tsv"

@@ -20,6 +20,12 @@ BOUND_PS = 5.0
 SHIFT_PS = 30.0
 TOML = "signoff/smm_top.toml"
 VIEWS = "build/slice/views"
+# the top flow's allowance at slice pins, which its hold repair and ECO
+# margins add to the top's own hold margin on paths into a slice input and
+# paths that a slice launches
+ALLOWANCE_SOURCE = "flow/top/corners.tcl"
+ALLOWANCE_LINE = re.compile(r"^set ::block_pin_hold_allowance ([0-9]+(?:\.[0-9]+)?)\s*$", re.MULTILINE)
+JUDGMENTS = ("both", "bound", "allowance")
 
 # fields of each line of boundary.txt, as flat_timing.parse reads them
 RECORDS = {"side": ("SSS",), "setup": ("N",), "hold": ("N",), "pin": ("SSSDDS",), "reference": ("SSNN",),
@@ -85,6 +91,9 @@ def arguments(argv):
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
     parser.add_argument("--bound-ps", type=float, default=BOUND_PS,
                         help="how much better than flat the flow reading may read at a slice pin")
+    parser.add_argument("--judge", choices=JUDGMENTS, default="both",
+                        help="which verdict sets the exit status: the bound, the top flow's allowance at slice pins "
+                             f"({ALLOWANCE_SOURCE}), or both; both are reported")
     parser.add_argument("--jobs", type=int, default=2, help=f"sessions at once, at most {MAX_JOBS}")
     parser.add_argument("--timeout", type=int, default=TIME_LIMIT_SECONDS, help="seconds for each session")
     parser.add_argument("--self-test", action="store_true",
@@ -94,6 +103,25 @@ def arguments(argv):
         setattr(args, name, Path(os.path.abspath(getattr(args, name))))
     args.jobs = max(1, min(args.jobs, MAX_JOBS))
     return args
+
+
+# The allowance as the top's flow sets it: one line, or the check fails.
+def top_allowance():
+    path = ROOT / ALLOWANCE_SOURCE
+    if not path.is_file():
+        raise Failure(f"no {ALLOWANCE_SOURCE}, which sets the top flow's allowance at slice pins")
+    found = ALLOWANCE_LINE.findall(path.read_text())
+    if len(found) != 1:
+        raise Failure(f"{ALLOWANCE_SOURCE} sets ::block_pin_hold_allowance {len(found)} times, not once")
+    return float(found[0])
+
+
+# Hold checks at slice pins where the flow reads better than flat timing by
+# more than the allowance: the top's flow pads such a path and judges it met
+# while flat timing reads it under the top's hold margin. A pin with a flat
+# path and none in the reading is unjudged by the flow, and counts too.
+def beyond_allowance(rows, allowance):
+    return [item for item in misses(rows, allowance) if item[1] == "hold"]
 
 
 # the views of each reading by corner, as (late, early)
@@ -388,18 +416,58 @@ def report(args, chosen, results, shared, sources, modes, corners, elapsed):
         lines.append(f"flow reading better than flat by more than {args.bound_ps:g} ps, the worst 20 of {len(found)}")
         lines.append(table(["mode", "corner", "check", "pin", "flat", "flow", "difference"], rows))
         lines.append("")
+    # verdict on the top flow's allowance at slice pins
+    beyond = []
+    largest = None
+    for (reading, mode, corner), rows_found in compared.items():
+        if reading != "flow":
+            continue
+        beyond += [(difference, check, row, mode, corner) for difference, check, row
+                   in beyond_allowance(rows_found, args.allowance)]
+        for row in rows_found:
+            difference = row["hold"][2]
+            if difference is not None and (largest is None or difference > largest[0]):
+                largest = (difference, f"{row['instance']}/{row['port']}", mode, corner)
+    beyond.sort(key=lambda item: -item[0])
+    if beyond:
+        rows = [[mode, corner, f"{row['instance']}/{row['port']}", show(row["hold"][0]), show(row["hold"][1]),
+                 "no path" if difference == float("inf") else show(difference)]
+                for difference, check, row, mode, corner in beyond[:20]]
+        lines.append(f"flow reading of hold better than flat by more than the top flow's allowance of "
+                     f"{args.allowance:g} ps, the worst 20 of {len(beyond)}")
+        lines.append(table(["mode", "corner", "pin", "flat", "flow", "difference"], rows))
+        lines.append("")
+
     lines.append(f"ran {len(results) - len(shared)} sessions, at most {args.jobs} at once, in {elapsed:.0f} s; "
                  f"per pin figures in {shown(args.out / 'pins.tsv')}")
+    judged = {"bound": args.judge in ("both", "bound"), "allowance": args.judge in ("both", "allowance")}
+    aside = "" if judged["bound"] else " (reported, not judged: --judge allowance)"
     if found:
         difference, check, row, mode, corner = found[0]
         worst = "no path in the reading" if difference == float("inf") else f"{difference:+.1f} ps"
         lines.append(f"boundary views: FAIL {len(found)} pin checks of the flow reading better than flat by more "
                      f"than {args.bound_ps:g} ps, the worst {row['instance']}/{row['port']} {check} in {mode} at "
-                     f"{corner} ({worst}); the sign-off reading is reported, not judged")
+                     f"{corner} ({worst}); the sign-off reading is reported, not judged{aside}")
     else:
         lines.append(f"boundary views: PASS, no pin of the flow reading better than flat by more than "
-                     f"{args.bound_ps:g} ps; the sign-off reading is reported, not judged")
-    return lines, found
+                     f"{args.bound_ps:g} ps; the sign-off reading is reported, not judged{aside}")
+    aside = "" if judged["allowance"] else " (reported, not judged: --judge bound)"
+    if largest is None:
+        raise Failure("no slice pin has a hold path in both the flow reading and flat timing")
+    if beyond:
+        difference, check, row, mode, corner = beyond[0]
+        worst = "no path in the reading" if difference == float("inf") else f"{difference:+.1f} ps"
+        lines.append(f"boundary allowance: FAIL {len(beyond)} hold checks at slice pins of the flow reading better "
+                     f"than flat by more than the top flow's allowance of {args.allowance:g} ps "
+                     f"({ALLOWANCE_SOURCE}), the worst {row['instance']}/{row['port']} in {mode} at {corner} "
+                     f"({worst}){aside}")
+    else:
+        difference, pin, mode, corner = largest
+        lines.append(f"boundary allowance: PASS, hold at every slice pin of the flow reading within the top flow's "
+                     f"allowance of {args.allowance:g} ps of flat ({ALLOWANCE_SOURCE}); the largest {difference:+.1f} "
+                     f"ps at {pin} in {mode} at {corner}{aside}")
+    failed = (judged["bound"] and found) or (judged["allowance"] and beyond)
+    return lines, failed
 
 
 def main(argv):
@@ -409,6 +477,7 @@ def main(argv):
     if args.self_test:
         return self_test(args, kit)
     start = time.time()
+    args.allowance = top_allowance()
     chosen = readings(args, args.corners)
     results, shared, sources = sessions(args, kit, chosen, args.modes, args.corners, args.out)
     lines, found = report(args, chosen, results, shared, sources, args.modes, args.corners, time.time() - start)

@@ -60,7 +60,8 @@ step place_slice make -C flow/slice place
     # top synthesis read.
     if [ ! -f build/slice/views/smm_slice_slow.lib ] && [ -f build/top/slice_views/smm_slice_slow.lib ]; then
         mkdir -p build/slice/views
-        cp build/top/slice_views/smm_slice.lef build/top/slice_views/smm_slice_*.lib build/slice/views/
+        cp build/top/slice_views/smm_slice.lef build/top/slice_views/smm_slice_*.lib \
+            build/top/slice_views/smm_slice_*_latency.tsv build/slice/views/
     fi
     step early_top verdict build/check/early_top.out \
         signoff run signoff/smm_top.toml -j 4 --early build/top/1_synth.v --out build/check/early_top

@@ -73,6 +73,9 @@ def build_views():
         for view in (corner, f"{corner}_early"):
             views.append((f"smm_slice/smm_slice_{view}.lib", f"slice/views/smm_slice_{view}.lib", "slice", "views"))
         views.append((f"smm_slice/smm_slice_{corner}.spef", f"slice/views/smm_slice_{corner}.spef", "slice", "views"))
+        # the slice registers' clock latency, which the top's clock tree is balanced to
+        views.append((f"smm_slice/smm_slice_{corner}_latency.tsv", f"slice/views/smm_slice_{corner}_latency.tsv",
+                      "slice", "views"))
         # ASAP7 has one extraction rule set, so every corner gets the final stage's one SPEF
         views.append((f"smm_top/smm_top_{corner}.spef", "top/final.spef", "top", "7_final"))
     return views
@@ -146,7 +149,8 @@ def check_view(path):
         if not layers or max(layers) > HIGHEST_METAL[cell]:
             raise Failure(f"{shown(path)} uses metal up to M{max(layers, default=0)}, "
                           f"{cell} is allowed up to M{HIGHEST_METAL[cell]}")
-    patterns = {".lib": rf'^\s*cell \("?{cell}"?\)', ".spef": rf'^\*DESIGN "{cell}"', ".v": rf"^module {cell}\b"}
+    patterns = {".lib": rf'^\s*cell \("?{cell}"?\)', ".spef": rf'^\*DESIGN "{cell}"', ".v": rf"^module {cell}\b",
+                ".tsv": r"^clk\t\d+\t[0-9.]+\t[0-9.]+\t[0-9.]+$"}
     if path.suffix in patterns and not re.search(patterns[path.suffix], text, re.M):
         raise Failure(f"{shown(path)} holds no {cell}")
 

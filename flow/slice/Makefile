@@ -166,10 +166,12 @@ gds: final
 			-r $(FLOW_HOME)/util/def2stream.py"
 
 # Timing views, late and early, one corner a session, from a copy of the
-# constraints without set_driving_cell; the abstract comes with the slow one.
+# constraints without set_driving_cell, and the registers' clock latency;
+# the abstract comes with the slow one.
 VIEW_CORNERS := slow typical fast
 VIEWS := smm_slice.lef smm_slice.v \
-	$(foreach corner,$(VIEW_CORNERS),smm_slice_$(corner).lib smm_slice_$(corner)_early.lib smm_slice_$(corner).spef)
+	$(foreach corner,$(VIEW_CORNERS),smm_slice_$(corner).lib smm_slice_$(corner)_early.lib smm_slice_$(corner).spef \
+	smm_slice_$(corner)_latency.tsv)
 
 views: final
 	mkdir -p $(BUILD)/views/constraints

@@ -34,3 +34,7 @@ views::write $late_view $late_view $views/smm_slice_${corner}_early.lib smm_slic
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/smm_slice.lef
 }
+
+# the registers' clock latency, which the top balances its own registers to
+views::write_latency $views/smm_slice_${corner}_latency.tsv smm_slice $corner \
+  ../../constraints/smm_slice_common.tcl flow/slice/views.tcl

@@ -23,6 +23,9 @@ SLICE_VIEWS ?= $(BUILD)/slice_views
 endif
 SLICE_VIEW_NAMES := smm_slice.lef $(foreach corner,slow typical fast,smm_slice_$(corner).lib smm_slice_$(corner)_early.lib)
 SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_NAMES))
+# the slice registers' clock latency, which the clock tree stage balances to
+SLICE_LATENCY_NAMES := $(foreach corner,slow typical fast,smm_slice_$(corner)_latency.tsv)
+SLICE_LATENCY_FILES := $(addprefix $(SLICE_VIEWS)/,$(SLICE_LATENCY_NAMES))
 SLICE_CONSTRAINTS := $(addprefix $(ROOT)/constraints/,smm_slice_func.sdc smm_slice_common.tcl)
 
 SDC := $(ROOT)/constraints/smm_top_func.sdc
@@ -67,13 +70,13 @@ ifeq ($(SLICE_VIEWS),$(BUILD)/slice_views)
 	mkdir -p $(BUILD)/slice_views/constraints
 	cp $(ROOT)/constraints/smm_slice_func.sdc $(BUILD)/slice_views/constraints/
 	sed '/set_driving_cell/d' $(ROOT)/constraints/smm_slice_common.tcl > $(BUILD)/slice_views/constraints/smm_slice_common.tcl
-	$(STAGE) 0_slice_views --outputs $(addprefix slice_views/,$(SLICE_VIEW_NAMES)) \
+	$(STAGE) 0_slice_views --outputs $(addprefix slice_views/,$(SLICE_VIEW_NAMES) $(SLICE_LATENCY_NAMES)) \
 		--inputs slice_views.tcl $(FLOW)/common/views.tcl $(SLICE_PLACED) $(SLICE_CONSTRAINTS) --setting "$(TOOLS)" -- \
 		sh -c "for corner in slow typical fast; do \
 		env SLICE_PLACED=$(SLICE_PLACED) VIEW_DIR=$(BUILD)/slice_views VIEW_CORNER=\$$corner $(OPENROAD) slice_views.tcl || exit 1; \
 		done"
 endif
-	@for view in $(SLICE_VIEW_FILES); do \
+	@for view in $(SLICE_VIEW_FILES) $(SLICE_LATENCY_FILES); do \
 		test -f $$view || { echo "missing slice view $$view"; exit 1; }; \
 	done
 
@@ -125,7 +128,7 @@ CORNERS := corners.tcl $(FLOW)/common/corners.tcl $(FLOW)/common/hold.tcl
 
 cts: place
 	$(STAGE) 5_cts --after 4_place --outputs 5_cts.odb \
-		--inputs cts.tcl supplies.tcl $(FLOW)/common/mirror.tcl $(CORNERS) $(COMMON) $(CONSTRAINTS) -- \
+		--inputs cts.tcl supplies.tcl $(FLOW)/common/mirror.tcl $(CORNERS) $(COMMON) $(CONSTRAINTS) $(SLICE_LATENCY_FILES) -- \
 		$(OPENROAD) cts.tcl
 
 route: cts

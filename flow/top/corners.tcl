@@ -2,28 +2,24 @@ source ../common/corners.tcl
 source ../common/hold.tcl
 
 # The flow reads the slice's late view for setup and its early view for
-# hold. On closure-14's routed top (make boundary-views), hold at the slice
-# pins read at most 10.8 ps better than flat timing of the same netlists
-# (u_slice2/export_data[25], func at SS; 6.3 ps at FF), most of it the port
-# budgets' reference register (11.2 ps later at SS at the top alone), and
-# at most 8.5 ps from a slice output (u_slice3/wb_out_data[157]). Paths
-# into the slice's inputs and paths that a slice launches are therefore
-# padded and judged 11 ps above the top's own margins (flow/common/hold.tcl,
-# flow/common/margins.tcl). closure-14 ran with 9 ps, from 8.8 ps on
-# closure-12's top; the slice's earlier views read up to 67 ps better and
-# took 16 ps.
+# hold, and its port budgets count from the top's own registers, since the
+# slices' registers are out of its sight; flat timing counts from the
+# register nearest the mean of all. Hold through a slice pin therefore
+# reads better in the flow than flat by the gap between the two reference
+# registers, and by what the views leave out. Paths into the slice's
+# inputs and paths that a slice launches are padded and judged this
+# allowance above the top's own margins (flow/common/hold.tcl,
+# flow/common/margins.tcl). make boundary-views measures the gap on the
+# routed top, and fails, as the closure run's boundary-allowance step does,
+# where it exceeds this allowance. The figures of the current build are in
+# the specification's Closure margins.
 set ::block_pin_hold_allowance 11
 
-# An input port's budget counts from the register nearest the mean clock
-# arrival. The top alone leaves the slices' registers out of that mean and
-# flat timing takes them in, so the two pick other reference registers. On
-# closure-8's routed top the top's pick (u_spine_mid/stat_error_out[4])
-# came 4.6 ps later at FF than flat timing's (a u_slice6 register), and hold
-# from wb_in_valid[0] read +7.07 ps at the top against +3.18 ps flat. The
-# sign and size follow the balance of the top's tree against the slices'
-# (closure-6: the top's registers 15.5 ps before the slices' at FF, here
-# 2.0 ps), so every other path from an input port is padded and judged 8 ps
-# above the top's own margins.
+# Every other path from an input port has the same gap between reference
+# registers, whose sign and size follow the balance of the top's registers
+# against the slices' (the clock tree stage balances them to the slices'
+# mean register latency), so it is padded and judged this allowance above
+# the top's own margins.
 set ::port_hold_allowance 8
 
 # The SRAM's typical view is read too, since the constraints derate it by
@@ -54,24 +50,36 @@ proc read_flow_constraints {} {
   set_max_fanout 32 [current_design]
 }
 
-# the slice's own insertion delay, midway between its earliest and latest
-# registers, which lies within a few ps of their mean
-proc slice_insertion {corner} {
-  set file [open $::env(SLICE_VIEWS)/smm_slice_$corner.lib]
-  set view [read $file]
+# The slice's registers' mean clock latency from its clk pin, as the slice's
+# views step writes it beside the views. The midway point of the view's
+# earliest and latest clock tree path is no stand-in for it, since those
+# are taken over every clock sink, the SRAMs included (views/smm_slice).
+proc slice_register_latency {corner} {
+  set path $::env(SLICE_VIEWS)/smm_slice_${corner}_latency.tsv
+  if {![file exists $path]} {
+    error "no slice register latency $path"
+  }
+  set file [open $path]
+  set lines [split [string trim [read $file]] "\n"]
   close $file
-  if {![regexp {time_unit\s*:\s*"1ps"} $view]} {
-    error "the slice's $corner view is not in ps"
+  set rows [lsearch -all -inline -not -glob $lines "#*"]
+  if {[lindex $rows 0] ne [join {clock registers earliest mean latest} "\t"]} {
+    error "$path: no heading line of clock, registers, earliest, mean and latest"
   }
-  set times {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $type]
-    if {![regexp $pattern $view -> time]} {
-      error "the slice's $corner view has no $type on clk"
+  set found {}
+  foreach row [lrange $rows 1 end] {
+    set fields [split $row "\t"]
+    if {[llength $fields] != 5 || ![string is double -strict [lindex $fields 3]]} {
+      error "$path: a line that is not a clock's latency: $row"
     }
-    lappend times $time
+    if {[lindex $fields 0] eq "clk"} {
+      lappend found [lindex $fields 3]
+    }
   }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+  if {[llength $found] != 1} {
+    error "$path: [llength $found] lines for clk, not one"
+  }
+  return [lindex $found 0]
 }
 
 # clock arrival at a pin by corner in ps, midway between early and late
@@ -111,8 +119,8 @@ proc report_clock_arrivals {} {
     set clk_mean [mean_clock_arrival clk $corner]
     puts [format "%s: clk at the slice pins %.1f to %.1f ps, slice registers at %.1f ps, top registers at %.1f ps (%+.1f)" \
       $corner [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-      [expr {[dict get $at_slices $corner] + [slice_insertion $corner]}] $clk_mean \
-      [expr {$clk_mean - [dict get $at_slices $corner] - [slice_insertion $corner]}]]
+      [expr {[dict get $at_slices $corner] + [slice_register_latency $corner]}] $clk_mean \
+      [expr {$clk_mean - [dict get $at_slices $corner] - [slice_register_latency $corner]}]]
     set aclk_mean [mean_clock_arrival aclk $corner]
     set neighbours [dict get [mean_arrival [register_block_neighbours]] $corner]
     puts [format "%s: aclk registers at %.1f ps, clk registers beside them at %.1f ps (%+.1f)" \

@@ -456,11 +456,12 @@ proc remove_delay {prefix loads} {
 }
 
 # Each group of the top's clk registers is delayed until it is clocked
-# together with the slices' registers, which lie the slice's own insertion
-# delay behind the slice pins. The aclk tree is delayed at its root to match
+# together with the slices' registers, which lie the slice's mean register
+# latency (its views' latency file) behind the slice pins. The aclk tree is delayed at its root to match
 # the clk registers that exchange data with the register block. All are
 # tuned again once the delay buffers are legalized.
-puts [format "slice insertion delay %.1f ps slow, %.1f ps fast" [slice_insertion slow] [slice_insertion fast]]
+puts [format "slice register latency %.1f ps slow, %.1f ps fast" [slice_register_latency slow] \
+  [slice_register_latency fast]]
 set neighbours [register_block_neighbours]
 puts "[llength $neighbours] clk registers exchange data with the aclk registers"
 set aclk_roots {}
@@ -477,7 +478,7 @@ dict for {name entry} $groups {
 }
 foreach round {1 2} {
   set at_slices [mean_arrival $slice_pins]
-  set target [dict map {corner time} $at_slices {expr {$time + [slice_insertion $corner]}}]
+  set target [dict map {corner time} $at_slices {expr {$time + [slice_register_latency $corner]}}]
   dict for {name entry} $groups {
     lassign $entry root pins x y
     tune_delay $name [list $root] $pins $target $x $y

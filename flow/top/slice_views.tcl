@@ -42,3 +42,8 @@ if {[info exists ::clock_tree_built]} {
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/smm_slice.lef
 }
+
+# the registers' clock latency, which the top balances its own registers to
+# (none before the slice's clock tree)
+views::write_latency $views/smm_slice_${corner}_latency.tsv smm_slice $corner \
+  ../../constraints/smm_slice_common.tcl flow/top/slice_views.tcl
