@@ -40,11 +40,16 @@ STAGE := python3 $(FLOW)/common/stage.py --build $(BUILD) --setting "$(TOOLS)" -
 
 .PHONY: synth floorplan macros pdn global scan place check clean
 
-# library and cell lists as the platform resolves them for this configuration
+# library and cell lists as the platform resolves them for this configuration.
+# The file is remade when config.mk is newer, as in a fresh checkout beside a
+# kept build, after make has read and exported the old one; the platform adds
+# to an inherited LIB_FILES, so the old values are taken out of the
+# environment, or the list holds every library twice.
+PLATFORM_NAMES := PLATFORM_DIR PLATFORM_TCL TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES TAP_CELL_NAME MAKE_TRACKS \
+	SET_RC_TCL
 $(BUILD)/platform.mk: config.mk
 	mkdir -p $(BUILD)
-	$(ORFS) print-PLATFORM_DIR print-PLATFORM_TCL print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
-		print-LIB_FILES print-TAP_CELL_NAME print-MAKE_TRACKS print-SET_RC_TCL \
+	env $(addprefix -u ,$(PLATFORM_NAMES)) $(ORFS) $(addprefix print-,$(PLATFORM_NAMES)) \
 		| sed -n 's/^\([A-Z_]*\): \(.*\)/export \1 := \2/p' > $@.tmp
 	mv $@.tmp $@
 
