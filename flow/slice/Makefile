@@ -40,16 +40,19 @@ STAGE := python3 $(FLOW)/common/stage.py --build $(BUILD) --setting "$(TOOLS)" -
 
 .PHONY: synth floorplan macros pdn global scan place check clean
 
-# library and cell lists as the platform resolves them for this configuration.
-# The file is remade when config.mk is newer, as in a fresh checkout beside a
-# kept build, after make has read and exported the old one; the platform adds
-# to an inherited LIB_FILES, so the old values are taken out of the
-# environment, or the list holds every library twice.
-PLATFORM_NAMES := PLATFORM_DIR PLATFORM_TCL TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES TAP_CELL_NAME MAKE_TRACKS \
-	SET_RC_TCL
+# platform.mk and corners.mk are remade when config.mk is newer, as in a fresh
+# checkout beside a kept build, after make has read and exported the old
+# ones. The platform adds to the library lists that it inherits, so the ORFS
+# calls that write them run without every value that the two files export,
+# or each list holds its libraries two or three times.
+ORFS_PRINT = env $(addprefix -u ,$(shell sed -n 's/^export \([A-Z_0-9]*\) :=.*/\1/p' \
+	$(wildcard $(BUILD)/platform.mk $(BUILD)/corners.mk))) $(ORFS)
+
+# library and cell lists as the platform resolves them for this configuration
 $(BUILD)/platform.mk: config.mk
 	mkdir -p $(BUILD)
-	env $(addprefix -u ,$(PLATFORM_NAMES)) $(ORFS) $(addprefix print-,$(PLATFORM_NAMES)) \
+	$(ORFS_PRINT) print-PLATFORM_DIR print-PLATFORM_TCL print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
+		print-LIB_FILES print-TAP_CELL_NAME print-MAKE_TRACKS print-SET_RC_TCL \
 		| sed -n 's/^\([A-Z_]*\): \(.*\)/export \1 := \2/p' > $@.tmp
 	mv $@.tmp $@
 
@@ -107,7 +110,7 @@ clean:
 # corner libraries, extraction rules and stream settings for the stages after placement
 $(BUILD)/corners.mk: config.mk
 	mkdir -p $(BUILD)
-	$(ORFS) print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
+	$(ORFS_PRINT) print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
 		print-RCX_RULES print-FILL_CELLS print-GDS_FILES print-KLAYOUT_TECH_FILE print-GDS_ALLOW_EMPTY \
 		| sed -n 's/^\([A-Z_]*\): \(.*\)/export \1 := \2/p' > $@.tmp
 	mv $@.tmp $@

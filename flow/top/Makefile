@@ -59,8 +59,16 @@ COMMON := $(FLOW)/common/open.tcl
 
 .PHONY: views synth floorplan grid global place clean
 
+# platform.mk and corners.mk are remade after make has read and exported
+# the old ones (corners.mk when config.mk or this file is newer, as in a fresh
+# checkout beside a kept build). The platform adds to the library lists that
+# it inherits, so the ORFS calls that write them run without every value
+# that the two files export, or each list holds its libraries twice.
+ORFS_PRINT = env $(addprefix -u ,$(shell sed -n 's/^export \([A-Z_0-9]*\) :=.*/\1/p' \
+	$(wildcard $(BUILD)/platform.mk $(BUILD)/corners.mk))) $(ORFS)
+
 # library and cell lists as the platform resolves them for this configuration
-$(shell mkdir -p $(BUILD) && $(ORFS) print-PLATFORM_DIR print-PLATFORM_TCL print-TECH_LEF print-SC_LEF \
+$(shell mkdir -p $(BUILD) && $(ORFS_PRINT) print-PLATFORM_DIR print-PLATFORM_TCL print-TECH_LEF print-SC_LEF \
 	print-ADDITIONAL_LEFS print-LIB_FILES print-TAP_CELL_NAME print-MAKE_TRACKS print-SET_RC_TCL 2>/dev/null \
 	| sed -n 's/^\([A-Z_]*\): \(.*\)/export \1 := \2/p' > $(BUILD)/platform.mk)
 include $(BUILD)/platform.mk
@@ -117,7 +125,7 @@ clean:
 # corner libraries, extraction rules and stream settings for the stages after placement
 $(BUILD)/corners.mk: config.mk Makefile
 	mkdir -p $(BUILD)
-	$(ORFS) print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-RCX_RULES \
+	$(ORFS_PRINT) print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-RCX_RULES \
 		print-GDS_FILES print-KLAYOUT_TECH_FILE print-GDS_ALLOW_EMPTY print-UTILS_DIR print-FILL_CELLS \
 		| sed -n 's/^\([A-Z_]*\): \(.*\)/export \1 := \2/p' > $@.tmp
 	mv $@.tmp $@
