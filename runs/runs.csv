@@ -80,3 +80,4 @@ flat-self-test-1,64f0471,smm_top,tests/flat_timing.py --self-test on closure-15'
 top-record-3,866dcdc,smm_top,signoff --record on closure-15's top: SIGNOFF PASS (28; lock not applicable in that checkout); runs/signoff.csv renewed (timed endpoints 49425; exceptions 6; setup 0.015651 ns),15.7 (SS),0,6.8 (FF),0,0,138482,3707,32157,closure_runs.rst
 closure-15-after,64f0471,smm_top,on closure-15's build: make handoff 41 files 579.6 MB; make top-views FAIL (hold +13.3 ps at SS; scan_en setup +7.0 ps in shift at SS); make boundary-views FAIL (hold +19.5 ps at SS),15.7 (SS),0,6.8 (FF),0,0,138482,3707,32157,closure_runs.rst
 top-release-2,08c36c9,smm_top,signoff --release on closure-15's top: SIGNOFF PASS (30; lock and record included),15.7 (SS),0,6.8 (FF),0,0,138482,3707,32157,closure_runs.rst
+boundary-allowance-1,785bdd5,smm_top,tests/boundary_views.py on closure-15's build: boundary views FAIL (5 ps bound) and boundary allowance FAIL (17810 hold checks at slice pins above the top flow's 11 ps allowance; worst u_slice6/export_data[26] +19.5 ps in func at SS),15.7 (SS),0,6.8 (FF),0,0,138482,3707,32157,closure_runs.rst

@@ -140,7 +140,8 @@ Closed, each with the run that shows it:
 - Own checks, each seen to fail on a bad input: scan shift through every
   chain of both levels, four-state reset, lane latency, floorplan and
   regions, the scan-input proof, flat timing and skew, and the three view
-  checks (one arc shifted by 30 ps).
+  checks (one arc shifted by 30 ps); the boundary views' judgment of the
+  top flow's allowance failed on closure-15's build (boundary-allowance-1).
 - Repeatability: thread counts are fixed in every stage key; closure-14's
   slice stages equal slice-mirror-1's, and the top's synthesis,
   floorplan and power grid equal closure-12's, and closure-15's slice
@@ -160,8 +161,9 @@ Closed, each with the run that shows it:
   +30.2 ps at FF (closure-15). Flat timing fails on an SE pin left untimed
   or under the margins; its self-test case with `scan_en` 9,990 ps late
   fails on that setup alone (-2,865.4 ps; commit 64f0471).
-- CI (`make check`): 9 passed, 0 failed at commit 16b7822 in a clean copy
-  (14 min 33 s beside closure-15's slice flow).
+- CI (`make check`, by .ci/run with an empty HOME): 9 passed, 0 failed at
+  commit 60684f3 in a clean copy (21 min 18 s beside closure-16's top
+  flow and the slice's sign-off).
 
 Open:
 - Release 1.1 is not declared. On closure-15's build `make handoff`
@@ -189,11 +191,20 @@ Open:
   (none over 5 ps at FF), and `scan_en` reads 7.0 ps better for setup in
   the shift mode at SS; the cause was not found (doc/integration.rst,
   Hand-off views, gives closure-14's figures).
-- `make boundary-views` fails its 5 ps bound: on closure-15 the top's flow
-  reads hold at the slice pins up to 19.5 ps better than flat timing at SS
-  (`u_slice6/export_data[26]`; closure-14: 10.8 ps), and sign-off's
-  one-view reading up to 34.7 ps better for hold. It runs by hand, not in
-  `make signoff`.
+- `make boundary-views` fails its 5 ps bound, and now also the top flow's
+  11 ps allowance at the slice pins: on closure-15 the flow reads hold at
+  the slice pins up to 19.5 ps better than flat timing at SS
+  (`u_slice6/export_data[26]`; closure-14: 10.8 ps), 17,810 hold checks
+  above the allowance (boundary-allowance-1), and sign-off's one-view
+  reading up to 34.7 ps better for hold. Cause: the top's clock tree stage
+  balanced its registers to the midway point of the slice view's clock
+  tree paths, 12.0 ps (SS) and 9.7 ps (FF) after the slice registers' mean,
+  so the port budgets' reference register of the top alone came 20.7 ps
+  after flat timing's (runs/closure_runs.rst, "The boundary gap on
+  closure-15"). The mend (commit 785bdd5: the slice views' register
+  latency files, which the top's tree is balanced to) is being built as
+  closure-16 from commit 60684f3; until it lands, closure-15 stands. The
+  closure run now runs the allowance check (`boundary-allowance`).
 - The view-writing sessions' summary line reads `setup wns -2378.9` (top)
   and `-1505.2` (slice) at SS: written from the func constraints with
   `scan_en` free, it times the enable at the func period. The views are
