@@ -47,8 +47,8 @@ Hand-off views
 ``build/handoff/``. It holds a folder for each level (``smm_slice/`` and
 ``smm_top/``), the flat timing report (``flat/``) and a manifest, which
 lists every file with its digest, the commit and the run. The slice's LEF
-abstract and its Liberty views at SS, TT and FF are also committed in
-``views/smm_slice/``, and the slice's sign-off (its rebuilt group) fails
+abstract, its Liberty views and its register latency at SS, TT and FF are
+also committed in ``views/smm_slice/``, and the slice's sign-off (its rebuilt group) fails
 when a new build does not repeat them. GDS, netlists and SPEF are not
 committed; ``make handoff`` builds them again from a clean checkout.
 
@@ -70,6 +70,13 @@ committed; ``make handoff`` builds them again from a clean checkout.
      - SS, TT and FF, each twice
      - Timing model of the level, written from its ``func`` constraints,
        as a late view for max analysis and an early view for min analysis.
+   * - Register clock latency
+     - SS, TT and FF (the slice alone)
+     - ``smm_slice_<corner>_latency.tsv``: the earliest, mean and latest
+       clock latency from the ``clk`` pin to the slice's registers, each
+       at the midpoint of its early and late arrival, with the SDC's driver
+       less its own delay and without derates. The top's clock tree is
+       balanced to the mean.
    * - Gate netlist
      - one
      - Verilog of the final database without fill and tap cells. The top's
@@ -369,11 +376,15 @@ trunk is buffered every 45 um. The top's own registers take the trunk at five ta
 one for each slice row and one at mid-height. Each band has a tree of its
 own and a chain of delay buffers, which the top's clock tree stage tunes at
 SS and FF until the mean arrival at the band's registers equals the mean
-arrival at the slice pins plus the slice's insertion delay. The ``aclk``
-tree is delayed at its root in the same way, to match the ``clk``
-registers that exchange data with the register block. The stage reads the
-insertion delay from the slice views of its build, so the top and slice
-views of one hand-off must come from the same build.
+arrival at the slice pins plus the mean latency of the slice's registers.
+The ``aclk`` tree is delayed at its root in the same way, to match the
+``clk`` registers that exchange data with the register block. The stage
+reads that latency from the slice's latency files, which its views step
+writes beside the views, so the top and slice views of one hand-off must
+come from the same build. The midway point of a view's earliest and latest
+clock tree path is no stand-in for the mean: those are taken over every
+clock sink, the SRAMs included, and on closure-15's slice that point lay
+12.0 ps after the mean at SS and 9.7 ps at FF.
 
 A budget counts from the mean clock arrival at the block's registers, so
 chip logic that exchanges data with the block must be clocked at that
@@ -609,12 +620,16 @@ netlist through the slice views, as the flow and as sign-off read them,
 and compares the slack through every slice pin with flat timing. The top's
 flow pads paths into slice inputs, and paths that a slice launches,
 above its own hold margin by an allowance for the gap that it finds
-(Jejunum-SMM specification, Closure margins). On closure-14, which padded
-by 9 ps, the flow's reading of hold was at most 10.8 ps better than flat
-timing (``u_slice2/export_data[25]``, ``func`` at SS) and 6.3 ps at FF, and
-its reading of setup at most 6.4 ps. The allowance is 11 ps from then on.
-Sign-off's reading, with one slice view a corner, was up to 34.5 ps better
-for hold at SS and 15.7 ps for setup at FF.
+(Jejunum-SMM specification, Closure margins). On closure-16's top after
+its ECO, with the top's tree balanced to the slices' mean register
+latency, the flow's reading of hold was at most 6.7 ps better than flat
+timing on paths into a slice (``u_slice2/export_data[26]``, ``func`` at
+SS; 6.5 ps at FF) and 8.6 ps on paths that a slice launches
+(``u_slice3/wb_out_data[157]``, SS), and its reading of setup at most
+6.4 ps, so the allowance is 9 ps. On closure-14's top, the hand-off run,
+hold read up to 10.8 ps better.
+Sign-off's reading there, with one slice view a corner, was up to 34.5 ps
+better for hold at SS and 15.7 ps for setup at FF.
 
 Worst boundary slack of each instance over both modes and both corners, in
 closure-14. For every instance the worst setup is in the ``func`` mode at

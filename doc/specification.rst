@@ -296,7 +296,8 @@ buffered every 45 um on double-spaced wires, so that the router's choice of
 layer moves a slice pin by little. The top's registers take the trunk at the
 nearest of five taps (each slice row and the middle), each band behind a tree
 of its own and a chain of delay buffers that puts its mean arrival on that of
-the slices' registers. Each clock gate has a root and chain of its own, since
+the slices' registers (the slice pins' arrival plus the mean register latency
+that the slice's views step writes). Each clock gate has a root and chain of its own, since
 the tree builder does not balance a gated branch against the rest.
 
 Top signals use up to M7. M7 pairs about 5 um apart over the slices join
@@ -472,24 +473,24 @@ run, on the extraction of slice build 8, failed the hold margin at SS
 (+0.8 ps) and the clock slew margin (57.8 ps).
 
 The top's flow times the slices through their late and early Liberty
-views (see Timing views below). Measured on closure-14's routed top
-(``make boundary-views``), hold at the slice pins read at most 10.8 ps
-better than flat timing of the same netlists, at
-``u_slice2/export_data[25]`` in ``func`` at SS (6.3 ps at FF), and at most
-8.5 ps on paths that a slice launches (``u_slice3/wb_out_data[157]``).
-Most of the first figure is the reference register of the port budgets,
-whose early arrival at SS is 11.2 ps later at the top alone than in flat
-timing (693.3 against 682.1 ps), on a path from the top's export inputs. The top therefore
-pads and judges every path into a slice input pin, and every path that a
-slice launches (judged at the slice's clock pin), to its own margin plus
-an allowance of 11 ps (the largest gap, rounded up): its ECO stage fails
-when such a path has under +16 ps of hold at SS or FF. closure-14 itself
-ran with 9 ps, set from 8.8 ps on closure-12's top, and flat timing met
-every margin there (worst slice boundary +14.3 ps of hold at FF). The
-slice's earlier views, written without derates on their checks and with
-the latest output arrival alone, read hold up to 67.3 ps better than flat
-timing at the same pins, and the allowance was 16 ps then (closure-6:
-+4.96 ps flat in ``shift`` at FF, under the +5 ps margin).
+views (see Timing views below), and its port budgets count from the
+top's own registers, while flat timing counts from the register nearest
+the mean of all, most of them the slices'. Measured on closure-16's top
+after its ECO (``tests/boundary_views.py`` on that database, finished by
+hand outside the flow), hold at the slice pins read at most 6.7 ps better
+than flat timing of the same netlists on paths into a slice
+(``u_slice2/export_data[26]``, ``func`` at SS; 6.5 ps at FF), the
+reference registers' early arrival lying 7.9 ps apart at SS (694.4 against
+686.5 ps), and at most 8.6 ps on paths that a slice launches
+(``u_slice3/wb_out_data[157]``, at SS). The top therefore pads and judges
+every path into a slice input pin, and every path that a slice launches
+(judged at the slice's clock pin), to its own margin plus an allowance of
+9 ps (the largest gap, rounded up): its ECO stage fails when such a path
+has under +14 ps of hold at SS or FF, and ``make boundary-views`` and the
+closure run's ``boundary-allowance`` step fail where the gap exceeds the
+allowance. The gap follows the balance of the top's registers against
+the slices': the top's clock tree stage balances them to the slices' mean
+register latency, which the slice's views step writes.
 
 Input port budgets count from the register nearest the mean clock arrival,
 and the top alone leaves the slices' registers out of that mean, which flat

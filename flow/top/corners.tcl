@@ -13,7 +13,7 @@ source ../common/hold.tcl
 # routed top, and fails, as the closure run's boundary-allowance step does,
 # where it exceeds this allowance. The figures of the current build are in
 # the specification's Closure margins.
-set ::block_pin_hold_allowance 11
+set ::block_pin_hold_allowance 9
 
 # Every other path from an input port has the same gap between reference
 # registers, whose sign and size follow the balance of the top's registers
