@@ -72,7 +72,9 @@ flat-timing:
 	$(PYTHON) tests/flat_timing.py
 
 # the slice boundaries as the top's flow and sign-off read them through the
-# slice's Liberty views, against flat timing of the same netlists
+# slice's Liberty views, against flat timing of the same netlists: fails on a
+# pin more than 5 ps better, or on hold more than the top flow's allowance
+# better (the closure run judges the allowance alone)
 .PHONY: boundary-views
 boundary-views:
 	$(PYTHON) tests/boundary_views.py --jobs 2

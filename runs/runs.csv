@@ -81,3 +81,6 @@ top-record-3,866dcdc,smm_top,signoff --record on closure-15's top: SIGNOFF PASS 
 closure-15-after,64f0471,smm_top,on closure-15's build: make handoff 41 files 579.6 MB; make top-views FAIL (hold +13.3 ps at SS; scan_en setup +7.0 ps in shift at SS); make boundary-views FAIL (hold +19.5 ps at SS),15.7 (SS),0,6.8 (FF),0,0,138482,3707,32157,closure_runs.rst
 top-release-2,08c36c9,smm_top,signoff --release on closure-15's top: SIGNOFF PASS (30; lock and record included),15.7 (SS),0,6.8 (FF),0,0,138482,3707,32157,closure_runs.rst
 boundary-allowance-1,785bdd5,smm_top,tests/boundary_views.py on closure-15's build: boundary views FAIL (5 ps bound) and boundary allowance FAIL (17810 hold checks at slice pins above the top flow's 11 ps allowance; worst u_slice6/export_data[26] +19.5 ps in func at SS),15.7 (SS),0,6.8 (FF),0,0,138482,3707,32157,closure_runs.rst
+closure-16,60684f3,smm_slice,closure run beside closure-15's build: slice stages kept but views (register latency files added; every Liberty view and the LEF repeated byte for byte); sign-off PASS (29); scan shift PASS; slice-views PASS (+2.9 ps),29.6 (SS),0,8.0 (FF),0,0,12198,4334,29333,closure_runs.rst
+closure-16,60684f3,smm_top,closure run: clock tree balanced to the slices' mean register latency (top registers -0.4 ps SS from it after CTS); route clean; ECO stage FAIL on its margins (hold at FF into u_slice0/retire_ready +15.1 ps against +16 ps; 5 pads held back by setup); later steps skipped,36.8 (SS),0,8.9 (FF),0,0,138482,,,closure_runs.rst
+closure-16-probe,60684f3,smm_top,closure-16's ECO database through final.tcl by hand: flat timing PASS (setup +37.6 ps; hold +8.3 ps; skew 64.4 ps); boundary views FAIL at 5 ps (+8.6 ps at u_slice3/wb_out_data[157]) and boundary allowance PASS at 11 ps (into the slices at most +6.7 ps),37.6 (SS),0,8.3 (FF),0,0,138482,,,closure_runs.rst

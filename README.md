@@ -52,6 +52,21 @@ on this machine and passed on the same build with 3,600 s (commit f16d0cd).
 Stages run about 2.3 times slower on this machine than closure-14's did
 (runs/closure_runs.rst). Each row names its run and commit.
 
+The top's flow read hold at the slice pins up to 19.5 ps better than flat
+timing on closure-15, above the 11 ps allowance that it pads by: its clock
+tree balanced the top's registers to the midway point of the slice view's
+clock tree paths, 12.0 ps after the slice registers' mean at SS. From
+commit 785bdd5 the slice's views step writes the registers' latency and the
+top's tree is balanced to its mean. closure-16 (`make signoff` of commit
+60684f3) built it and stopped in the top's ECO stage on one margin (hold at
+FF into `u_slice0/retire_ready` +15.1 ps against +16 ps, no pad fitting
+its setup room). Its ECO database, taken through the final script by hand,
+reads the gap into the slices down to 6.7 ps (8.6 ps from the slices, the
+views' own), with flat timing at setup +37.6 ps and hold +8.3 ps; the
+allowance is therefore 9 ps from commit c0da5d0, and closure-17, the
+top's flow from the clock tree stage on at that commit, was running when
+this was written. No figure in the table comes from closure-16.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | at least 1000 half-warps per 1000 cycles | 1000 | closure-15 sign-off, both levels |
@@ -108,7 +123,8 @@ Closed, each with the run that shows it:
   +29.6 ps at SS and hold +8.0 ps at FF, and passes `--release` (30
   passed).
 - Top flow (flow/top/) to GDS: placement regions, the spine's clock trunk
-  and bands tuned to the slices' insertion delay, hold pads behind the
+  and bands tuned to the slices' insertion delay (from commit 785bdd5,
+  to the slices' mean register latency), hold pads behind the
   port buffers, a power grid of M7 pairs, M8 straps and M9 bands under
   bump pads, and an ECO stage on the routed top's own extraction.
   closure-15 (commit 866dcdc): setup +15.7 ps at SS, hold +6.8 ps at FF,
@@ -128,7 +144,8 @@ Closed, each with the run that shows it:
   in `make signoff` and `make handoff`, finds no port more than 2.9 ps
   better than the slice's own timing (closure-15's slice; release 1.0's
   views read up to 29.5 ps better). The views are committed in views/smm_slice/
-  and held by the slice's rebuilt group.
+  and held by the slice's rebuilt group, with the registers' clock
+  latency at each corner (from commit 785bdd5).
 - Which view each consumer reads (specification, "Timing views"): the
   top's flow and chip integration read both; the top's sign-off, which
   takes one Liberty a corner for a hardened block, reads the late view at
@@ -178,33 +195,38 @@ Open:
   limit was raised); no single `make signoff` of the current commit has
   passed end to end, since on this machine a whole run takes longer than a
   working session and resumes by stage keys.
-- The top's setup at SS is +15.7 ps (closure-14: +38.3 ps), on
-  `raster_data[31]` into the raster port's register: above the flow's
-  +10 ps margin, so the ECO repaired hold alone.
+- The top's setup at SS is +15.7 ps on closure-15 (closure-14: +38.3 ps),
+  on `raster_data[31]` into the raster port's register: above the flow's
+  +10 ps margin, so the ECO repaired hold alone. closure-16's ECO, with the
+  top's registers balanced to the slices' mean, read +36.8 ps, not signed
+  off.
 - The slice's `scan_en` net is a chain of about 50 buffers from the
   placement repair, each driving the next and about ten SE pins: 2.0 ns
   from the port to the last pin at SS (1.1 ns at FF), within the 10 ns
   shift period with 7.5 ns to spare, but no balanced tree.
-- `make top-views` fails on closure-15's hand-off: the top's own ports
+- `make top-views` fails on closure-15's hand-off (not run on a build
+  with the mend yet): the top's own ports
   agree within 2.8 ps, but ports that reach a slice read up to 13.3 ps
   (hold, `retire<k>_data`, SS) and 8.5 ps at TT better than flat timing
   (none over 5 ps at FF), and `scan_en` reads 7.0 ps better for setup in
   the shift mode at SS; the cause was not found (doc/integration.rst,
   Hand-off views, gives closure-14's figures).
-- `make boundary-views` fails its 5 ps bound, and now also the top flow's
-  11 ps allowance at the slice pins: on closure-15 the flow reads hold at
-  the slice pins up to 19.5 ps better than flat timing at SS
-  (`u_slice6/export_data[26]`; closure-14: 10.8 ps), 17,810 hold checks
-  above the allowance (boundary-allowance-1), and sign-off's one-view
-  reading up to 34.7 ps better for hold. Cause: the top's clock tree stage
-  balanced its registers to the midway point of the slice view's clock
-  tree paths, 12.0 ps (SS) and 9.7 ps (FF) after the slice registers' mean,
-  so the port budgets' reference register of the top alone came 20.7 ps
-  after flat timing's (runs/closure_runs.rst, "The boundary gap on
-  closure-15"). The mend (commit 785bdd5: the slice views' register
-  latency files, which the top's tree is balanced to) is being built as
-  closure-16 from commit 60684f3; until it lands, closure-15 stands. The
-  closure run now runs the allowance check (`boundary-allowance`).
+- The mend of the boundary gap is not yet signed off. `make
+  boundary-views` failed on closure-15 both its 5 ps bound and the top
+  flow's 11 ps allowance (19.5 ps at `u_slice6/export_data[26]`, SS;
+  17,810 hold checks above the allowance, boundary-allowance-1). On
+  closure-16's ECO database, finished by hand outside the flow, it passes
+  the allowance and still fails the 5 ps bound (8.6 ps from
+  `u_slice3/wb_out_data[157]`, 6.7 ps into the slices; sign-off's one-view
+  reading up to 34.7 ps better for hold at SS). closure-16 itself stopped
+  in the top's ECO (above); closure-17 (top flow from the clock tree stage
+  at commit c0da5d0, allowance 9 ps) was running when this was written,
+  and the whole `make signoff` of that commit (both sign-offs, flat
+  timing, the `boundary-allowance` step), `make handoff`, `make top-views`
+  and `make boundary-views` on its build remain to be run. The residual
+  gap into the slices is the tree's landing (+2.1 ps at SS on closure-16)
+  and the slice pins' real slew, below the SDC driver's at which the
+  latency is written.
 - The view-writing sessions' summary line reads `setup wns -2378.9` (top)
   and `-1505.2` (slice) at SS: written from the func constraints with
   `scan_en` free, it times the enable at the func period. The views are
@@ -237,7 +259,7 @@ top's function checks 373 s, the slice's 101 s, each early sign-off under
 90 s.
 
 Other targets: `make signoff` (every level to GDS, both sign-offs and
-every own check, outside CI; 2 h 48 min for closure-14; on the slower
+every own check, the boundary views' allowance check included, outside CI; 2 h 48 min for closure-14; on the slower
 machine of closure-15 the slice flow took 2 h with two ECO rounds, the
 top's clock tree, route and ECO stages 51, 80 and 89 minutes and the top's
 sign-off 84 minutes, so a whole run outlasts a working session and resumes
