@@ -152,7 +152,7 @@ MARGINS = MARGIN_CORNERS=$(CURDIR)/corners.tcl MARGIN_DB=$(BUILD)/6_eco.odb MARG
 	MARGIN_REPORT=$(BUILD)/reports/eco_margins.txt
 eco: route
 	$(STAGE) 6_eco --after 6_route --outputs 6_eco.odb reports/eco_margins.txt \
-		--inputs eco.tcl supplies.tcl $(CORNERS) $(COMMON) $(FLOW)/common/eco.tcl $(FLOW)/common/margins.tcl $(CONSTRAINTS) -- \
+		--inputs eco.tcl supplies.tcl $(CORNERS) $(COMMON) $(FLOW)/common/eco.tcl $(FLOW)/common/hold_vt.tcl $(FLOW)/common/margins.tcl $(CONSTRAINTS) -- \
 		sh -c "rm -f $(BUILD)/reports/eco_margins.txt && $(OPENROAD) eco.tcl && \
 		$(MARGINS) MARGIN_MODE=func MARGIN_CORNER=slow MARGIN_SDC=$(ROOT)/constraints/smm_top_func.sdc $(OPENROAD) ../common/margins.tcl && \
 		$(MARGINS) MARGIN_MODE=func MARGIN_CORNER=fast MARGIN_SDC=$(ROOT)/constraints/smm_top_func.sdc $(OPENROAD) ../common/margins.tcl && \

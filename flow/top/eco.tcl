@@ -1,5 +1,6 @@
 source ../common/open.tcl
 source ../common/eco.tcl
+source ../common/hold_vt.tcl
 source corners.tcl
 source supplies.tcl
 set build $::env(TOP_BUILD)
@@ -23,10 +24,10 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_be
 
 # edits, on the extracted parasitics: setup repaired to a 10 ps margin with
 # the hold pads kept, hold pads at the registers that miss hold by less than
-# 8 ps at either corner, then wires split where the slow corner's slew is
-# above 85% of the limit, the slices' pins included. Setup was +7.4 ps after
-# the route stage's repairs on the build of top-route-5, on global route
-# parasitics.
+# 8 ps at either corner, a slower driver where a pad has no room, then wires
+# split where the slow corner's slew is above 85% of the limit, the slices'
+# pins included. Setup was +7.4 ps after the route stage's repairs on the
+# build of top-route-5, on global route parasitics.
 lassign [begin_edits $block] extracted before
 hold_pads_fixed 1
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
@@ -34,6 +35,10 @@ hold_pads_fixed 0
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 pad_hold 8 30 ""
 apply_dont_use
+# Where a pad is held back by setup, the pin's driver goes one threshold
+# voltage slower if 20 ps of setup stays (the margin of 10 ps and as much
+# again for what the reroute moves).
+swap_hold_drivers 8 20
 puts "wires split: [split_wires $block $extracted 1]"
 report_corners "edits, before the reroute"
 detailed_placement
