@@ -5,9 +5,9 @@
 # which adds a few ps at the fast corner for about four times that at the
 # slow one, less than the least pad costs. Registers and hold pads are
 # left as they are. Each swap is timed at both corners and taken back where
-# the setup slack through the driver, or the level's worst, would fall
-# below the setup margin given. Paths are found and judged as pad_hold
-# finds them, allowances included.
+# the setup slack through the driver would fall below the setup margin
+# given, or the level's worst below that margin or what it was before.
+# Paths are found and judged as pad_hold finds them, allowances included.
 proc swap_hold_drivers {hold_margin setup_margin} {
   set allowance [block_pin_hold_allowance]
   set port_allowance [port_hold_allowance]
@@ -62,7 +62,7 @@ proc swap_hold_drivers {hold_margin setup_margin} {
       replace_cell $cell $slower
       set through [get_property [get_pins $driver] slack_max]
       set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-      if {$through < $setup_margin || $worst < $setup_margin} {
+      if {$through < $setup_margin || $worst < min($worst_before, $setup_margin) - 0.01} {
         replace_cell $cell $master
         if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $worst_before - 0.01} {
           error "setup did not come back when $name went back to $master"
