@@ -620,16 +620,15 @@ netlist through the slice views, as the flow and as sign-off read them,
 and compares the slack through every slice pin with flat timing. The top's
 flow pads paths into slice inputs, and paths that a slice launches,
 above its own hold margin by an allowance for the gap that it finds
-(Jejunum-SMM specification, Closure margins). On closure-16's top after
-its ECO, with the top's tree balanced to the slices' mean register
-latency, the flow's reading of hold was at most 6.7 ps better than flat
-timing on paths into a slice (``u_slice2/export_data[26]``, ``func`` at
-SS; 6.5 ps at FF) and 8.6 ps on paths that a slice launches
-(``u_slice3/wb_out_data[157]``, SS), and its reading of setup at most
-6.4 ps, so the allowance is 9 ps. On closure-14's top, the hand-off run,
-hold read up to 10.8 ps better.
-Sign-off's reading there, with one slice view a corner, was up to 34.5 ps
-better for hold at SS and 15.7 ps for setup at FF.
+(Jejunum-SMM specification, Closure margins). On closure-17's top, with
+the top's tree balanced to the slices' mean register latency, the flow's
+reading of hold was at most 6.6 ps better than flat timing on paths into
+a slice (``u_slice6/export_data[26]``, ``func`` at SS; 4.7 ps at FF) and
+8.6 ps on paths that a slice launches (``u_slice3/wb_out_data[157]``,
+SS), and its reading of setup at most 6.3 ps, so the allowance is 9 ps.
+On closure-14's top, the hand-off run, hold read up to 10.8 ps better.
+Sign-off's reading on closure-17, with one slice view a corner, was up to
+34.8 ps better for hold at SS and 15.7 ps for setup at FF.
 
 Worst boundary slack of each instance over both modes and both corners, in
 closure-14. For every instance the worst setup is in the ``func`` mode at

@@ -475,14 +475,14 @@ run, on the extraction of slice build 8, failed the hold margin at SS
 The top's flow times the slices through their late and early Liberty
 views (see Timing views below), and its port budgets count from the
 top's own registers, while flat timing counts from the register nearest
-the mean of all, most of them the slices'. Measured on closure-16's top
-after its ECO (``tests/boundary_views.py`` on that database, finished by
-hand outside the flow), hold at the slice pins read at most 6.7 ps better
-than flat timing of the same netlists on paths into a slice
-(``u_slice2/export_data[26]``, ``func`` at SS; 6.5 ps at FF), the
-reference registers' early arrival lying 7.9 ps apart at SS (694.4 against
-686.5 ps), and at most 8.6 ps on paths that a slice launches
-(``u_slice3/wb_out_data[157]``, at SS). The top therefore pads and judges
+the mean of all, most of them the slices'. Measured on closure-17's top
+(``tests/boundary_views.py``, the closure run's ``boundary-allowance``
+step), hold at the slice pins read at most 6.6 ps better than flat timing
+of the same netlists on paths into a slice (``u_slice6/export_data[26]``,
+``func`` at SS; 4.7 ps at FF), the reference registers' early arrival
+lying 7.7 ps apart at SS (695.5 against 687.8 ps), and at most 8.6 ps on
+paths that a slice launches (``u_slice3/wb_out_data[157]``, at SS). The
+top therefore pads and judges
 every path into a slice input pin, and every path that a slice launches
 (judged at the slice's clock pin), to its own margin plus an allowance of
 9 ps (the largest gap, rounded up): its ECO stage fails when such a path

@@ -84,3 +84,6 @@ boundary-allowance-1,785bdd5,smm_top,tests/boundary_views.py on closure-15's bui
 closure-16,60684f3,smm_slice,closure run beside closure-15's build: slice stages kept but views (register latency files added; every Liberty view and the LEF repeated byte for byte); sign-off PASS (29); scan shift PASS; slice-views PASS (+2.9 ps),29.6 (SS),0,8.0 (FF),0,0,12198,4334,29333,closure_runs.rst
 closure-16,60684f3,smm_top,closure run: clock tree balanced to the slices' mean register latency (top registers -0.4 ps SS from it after CTS); route clean; ECO stage FAIL on its margins (hold at FF into u_slice0/retire_ready +15.1 ps against +16 ps; 5 pads held back by setup); later steps skipped,36.8 (SS),0,8.9 (FF),0,0,138482,,,closure_runs.rst
 closure-16-probe,60684f3,smm_top,closure-16's ECO database through final.tcl by hand: flat timing PASS (setup +37.6 ps; hold +8.3 ps; skew 64.4 ps); boundary views FAIL at 5 ps (+8.6 ps at u_slice3/wb_out_data[157]) and boundary allowance PASS at 11 ps (into the slices at most +6.7 ps),37.6 (SS),0,8.3 (FF),0,0,138482,,,closure_runs.rst
+closure-17-first-eco,65e82de,smm_top,closure run resumed by stage keys (tree and route from c0da5d0 kept): slice sign-off PASS (29); ECO stage FAIL on its margins (hold at FF into u_slice6/retire_ready +13.9 ps against +14 ps in both modes; 4 pads held back by setup); later steps skipped,21.7 (SS),0,7.1 (FF),0,0,138482,,,closure_runs.rst
+closure-17,4ba13e5,smm_slice,closure run: slice stages kept from closure-15/16; sign-off PASS (29); scan shift PASS; slice-views PASS (+2.9 ps),29.6 (SS),0,8.0 (FF),0,0,12198,4334,29333,closure_runs.rst
+closure-17,4ba13e5,smm_top,closure run: ECO with four port buffers one threshold voltage slower met every margin (hold into the slices +16.8 ps at FF against +14); route and ECO clean; sign-off PASS (29; record included); scan shift PASS; flat timing PASS (setup +21.1 ps; hold +7.1 ps; skew 69.2 ps); boundary allowance PASS at 9 ps (into the slices at most +6.6 ps; from them +8.6 ps); closure: PASS,21.7 (SS),0,7.1 (FF),0,0,138482,3689,31935,closure_runs.rst

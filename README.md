@@ -13,7 +13,7 @@ hardened partition with eleven two-port SRAMs placed eight times, and
 `smm_top`, the spine with the raster port, tile distributor, spine stations,
 AXI4-Lite register block, counters and the ends of the writeback bus.
 
-![smm_top routed, closure-15](runs/smm_top_route.png)
+![smm_top routed, closure-17](runs/smm_top_route.png)
 
 ## Status
 
@@ -37,8 +37,8 @@ reaches. closure-15 built both levels with it: a clean `make signoff` of
 commit 0b650f1 that stopped in the slice's ECO (hold +4.9 ps at FF against
 the +5 ps margin), resumed at commit 7cea024 (the ECO's second round also
 called by the margins) for the slice, and at commit 866dcdc (flow,
-constraints and views as at 7cea024) for the top. The figures in the table
-are closure-15's. Both levels signed off on that build: the slice by
+constraints and views as at 7cea024) for the top. The slice's figures in
+the table are closure-15's. Both levels signed off on that build: the slice by
 slice-record-2 and slice-release-2 (`--release`, 30 passed), the top by
 top-record-3 (`--record`) and top-release-2 (`--release`, 30 passed,
 lock and record included), after the closure run's own top sign-off had
@@ -57,22 +57,29 @@ timing on closure-15, above the 11 ps allowance that it pads by: its clock
 tree balanced the top's registers to the midway point of the slice view's
 clock tree paths, 12.0 ps after the slice registers' mean at SS. From
 commit 785bdd5 the slice's views step writes the registers' latency and the
-top's tree is balanced to its mean. closure-16 (`make signoff` of commit
-60684f3) built it and stopped in the top's ECO stage on one margin (hold at
-FF into `u_slice0/retire_ready` +15.1 ps against +16 ps, no pad fitting
-its setup room). Its ECO database, taken through the final script by hand,
-reads the gap into the slices down to 6.7 ps (8.6 ps from the slices, the
-views' own), with flat timing at setup +37.6 ps and hold +8.3 ps; the
-allowance is therefore 9 ps from commit c0da5d0, and closure-17, the
-top's flow from the clock tree stage on at that commit, was running when
-this was written. No figure in the table comes from closure-16.
+top's tree is balanced to its mean; the allowance is 9 ps from commit
+c0da5d0, the largest gap measured on closure-16's ECO database. closure-17
+rebuilt the top from its clock tree stage with both (one `make signoff`
+resumed by stage keys, last at commit 4ba13e5; runs/closure_runs.rst). Its
+first ECO stopped on one margin (hold at FF into `u_slice6/retire_ready`
++13.9 ps against +14 ps, no pad fitting the setup room); from commit
+91ab7ee the ECO moves such a pin's driver one threshold voltage slower,
+and the second ECO met every margin. Flat timing closed both modes at SS
+and FF; the boundary views read hold into the slices at most 6.6 ps
+better than flat timing and 8.6 ps on paths that a slice launches,
+within the allowance (`boundary-allowance` PASS; the 5 ps bound of `make
+boundary-views` still fails). The top signed off in that run (SIGNOFF
+PASS, 29 passed, its record included), and the closure run ended
+`closure: PASS` on every step. The top, flat and function rows of the
+table are closure-17's; the slice rows are closure-15's, whose slice
+closure-17 kept stage for stage and signed off again (29 passed).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 1000 half-warps per 1000 cycles | 1000 | closure-15 sign-off, both levels |
-| Export to depth-test port, row at the head | at most 8 cycles | 7 (8 at two quad lanes) | closure-15 sign-off; `make lanes` |
-| Coverage, lines and branches | at least 90% | 100%, 100% at both levels | closure-15 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | all, at both levels (30 of 30 and 20 of 20; 1 of the slice's drawn set aside by the tool's rules) | closure-15 sign-off |
+| Throughput | at least 1000 half-warps per 1000 cycles | 1000 | closure-17 sign-off, both levels (4ba13e5) |
+| Export to depth-test port, row at the head | at most 8 cycles | 7 (8 at two quad lanes) | closure-17 sign-off; `make lanes` (closure-17) |
+| Coverage, lines and branches | at least 90% | 100%, 100% at both levels | closure-17 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | all, at both levels (30 of 30 and 20 of 20; 1 of the slice's drawn set aside by the tool's rules) | closure-17 sign-off |
 | Slice setup at SS, routed, func | slack not negative | +29.6 ps | closure-15 slice (7cea024), slice-record-2 |
 | Slice hold, routed | slack not negative | +8.0 ps at FF, +15.8 ps at SS (both modes) | closure-15 slice (7cea024), slice-record-2 |
 | Slice slew | 0.32 ns | no pin over; worst 0.269 ns at SS | closure-15 slice (7cea024), slice-record-2 |
@@ -80,24 +87,24 @@ this was written. No figure in the table comes from closure-16.
 | Slice port skew, clock slew at TT | 47 ps (func), 500 ps (shift); 60 ps | 28.4 ps at SS in func, 37.6 ps in shift, where every scan flop is a port register through `scan_en`; 25.9 ps | closure-15 slice (7cea024), slice-record-2 |
 | Slice register clock skew | none of its own (100 ps through the hierarchy) | 55.6 ps at SS | closure-15 slice (7cea024), slice-record-2 |
 | Slice DRC, LVS | clean | clean | closure-15 slice (7cea024), slice-record-2 |
-| Top setup at SS, routed, func | slack not negative | +15.7 ps (sign-off), +26.7 ps flat | closure-15 top (866dcdc), top-record-3 |
-| Top hold, routed | slack not negative | +6.8 ps at FF, +15.8 ps at SS (sign-off, both modes); flat +6.8 ps at FF in both modes | closure-15 top (866dcdc), top-record-3 |
-| Top static IR drop | 2.0% | 0.903% VDD, 0.783% VSS | closure-15 top (866dcdc), top-record-3 |
-| Top slew | 0.32 ns | no pin over; worst 0.3004 ns at SS | closure-15 top (866dcdc), top-record-3 |
-| Top DRC, LVS, router markers, overflow | clean, none | clean; 0 after route and after the ECO; 0 | closure-15 top (866dcdc), top-record-3 |
-| Top sign-off record | within 2% of runs/signoff.csv | exceptions 6 against 7, timed endpoints 49,425 against 45,310, setup +15.7 ps against +38.3 ps: FAIL in the closure run; renewed by top-record-3 on the same build | closure-15 top (866dcdc) |
-| Flat timing, both modes, SS and FF | closure margins: setup +10 ps, hold +5 ps | setup +26.7 ps; hold +6.8 ps in both modes; every slice boundary met, worst u_slice0 +13.2 ps (hold, FF); `scan_en` to every SE pin: setup +6,652.6 ps at SS, hold +30.2 ps at FF | closure-15 (866dcdc) |
-| Skew through the hierarchy | 100 ps | 73.1 ps at SS within clk, 46.6 ps at FF; 49.4 ps aclk to its clk partners | closure-15 (866dcdc) |
-| Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass (the top after its time-out was raised) | closure-15; scan-shift-top-2 (f16d0cd) |
+| Top setup at SS, routed, func | slack not negative | +21.7 ps (sign-off, `raster_data[31]`), +21.1 ps flat | closure-17 top (4ba13e5), closure run's sign-off |
+| Top hold, routed | slack not negative | +7.1 ps at FF, +17.3 ps at SS (sign-off, both modes); flat +7.1 ps at FF in both modes | closure-17 top (4ba13e5), closure run's sign-off |
+| Top static IR drop | 2.0% | 0.903% VDD, 0.783% VSS | closure-17 top (4ba13e5), closure run's sign-off |
+| Top slew | 0.32 ns | no pin over; worst 0.2861 ns at SS | closure-17 top (4ba13e5), closure run's sign-off |
+| Top DRC, LVS, router markers, overflow | clean, none | clean; 0 after route and after the ECO; 0 | closure-17 top (4ba13e5), closure run's sign-off |
+| Top sign-off record | within 2% of runs/signoff.csv | pass: setup +21.7 ps against +15.7 ps (within 18.9 ps), wire length 453,429 um against 455,349 um, timed endpoints 49,425, exceptions 6 | closure-17 top (4ba13e5), closure run's sign-off |
+| Flat timing, both modes, SS and FF | closure margins: setup +10 ps, hold +5 ps | setup +21.1 ps; hold +7.1 ps in both modes; every slice boundary met, worst u_slice6 +14.6 ps (hold, FF, `retire_ready`); `scan_en` to every SE pin: setup +6,583.2 ps at SS, hold +52.2 ps at FF | closure-17 (4ba13e5) |
+| Skew through the hierarchy | 100 ps | 69.2 ps at SS within clk, 46.9 ps at FF; 34.4 ps aclk to its clk partners | closure-17 (4ba13e5) |
+| Scan shift through every chain | chains intact | slice 4 chains of 5,367 flops, top 9 chains of 47,039 flops: pass (the top in 1,095 s) | closure-17 (4ba13e5) |
 | Slice views against the slice's own timing | no port more than 5 ps better | at most +2.9 ps; `scan_en` +2.7 ps (`make slice-views`) | closure-15 slice (7cea024) |
 | Top views against flat timing | no port more than 5 ps better | own ports within 2.8 ps; ports into the slices up to +13.3 ps (hold, SS); `scan_en` +7.0 ps (setup, shift, SS): FAIL | closure-15 hand-off (64f0471), `make top-views` |
 | Slice outline | about 1:2.2 at 53% | 74.3 x 164.2 um core, 54.0% placed, 60.9% final (tests/design_figures.py) | closure-15 |
 | Top die | about 188 x 710 um | 192.9 x 723.3 um (139,541 um2) | closure-15 |
 | Placed cells, taps and SRAMs apart | estimates: slice 27,000, top 15,000, whole about 231,000 | slice 22,308, top 25,917, whole 204,381; 88 SRAMs (11 a slice) | closure-12 place stages, 9ae7b5f (specification, "Cells, threshold voltage and skew", gives closure-2's 25,923 for the top) |
 
-tests/design_figures.py on closure-15's databases: SLVT is 8.7% of the
-slice's 29,333 cells, 6.3% of the top's own 32,157 and 8.4% of the whole
-(266,821 cells with fill and taps).
+tests/design_figures.py on closure-17's databases: SLVT is 8.7% of the
+slice's 29,333 cells, 6.4% of the top's own 31,935 and 8.4% of the whole
+(266,599 cells with fill and taps).
 
 Every figure that involves the SRAM rests on its typical-only Liberty
 view, so all timing and power figures are estimates.
@@ -126,15 +133,24 @@ Closed, each with the run that shows it:
   and bands tuned to the slices' insertion delay (from commit 785bdd5,
   to the slices' mean register latency), hold pads behind the
   port buffers, a power grid of M7 pairs, M8 straps and M9 bands under
-  bump pads, and an ECO stage on the routed top's own extraction.
-  closure-15 (commit 866dcdc): setup +15.7 ps at SS, hold +6.8 ps at FF,
-  no overflow and no router marker, every sign-off group but the record
-  in the closure run, and SIGNOFF PASS with the record renewed
-  (top-record-3).
+  bump pads, and an ECO stage on the routed top's own extraction, which
+  moves a pin's driver one threshold voltage slower where no hold pad
+  fits its setup room (from commit 91ab7ee). closure-17 (commit 4ba13e5):
+  every closure margin met in the ECO stage (setup +21.7 ps at SS, hold
+  +7.1 ps at FF, +16.8 ps into the slices against +14 ps), no overflow and
+  no router marker; SIGNOFF PASS in the closure run (29 passed, record
+  included), setup +21.7 ps at SS, hold +7.1 ps at FF.
+- The top's clock tree balanced to the slices' mean register latency
+  (commit 785bdd5), with the top flow's allowance at the slice pins of
+  9 ps (commit c0da5d0): closure-17 signed off with both. Hold at the
+  slice pins reads at most 6.6 ps better in the top's flow than in flat
+  timing into the slices (19.5 ps on closure-15) and 8.6 ps from them,
+  within the allowance (`boundary-allowance` PASS).
 - Flat timing of both levels closes both modes at SS and FF with the
   closure margins, all eight instances on the one slice constraint set
-  (closure-15: setup +26.7 ps, hold +6.8 ps, worst slice boundary
-  +13.2 ps, skew within `clk` 73.1 ps).
+  (closure-17: setup +21.1 ps, hold +7.1 ps, worst slice boundary
+  +14.6 ps, skew within `clk` 69.2 ps; the top's registers 3.4 ps after
+  the slices' mean at SS, 16.9 ps on closure-15).
 - The one rebudget of the slice constraint set, from flat-timing-2
   (runs/rebudget.rst).
 - Slice views: a late and an early Liberty view at SS, TT and FF, with
@@ -183,50 +199,48 @@ Closed, each with the run that shows it:
   flow and the slice's sign-off).
 
 Open:
-- Release 1.1 is not declared. On closure-15's build `make handoff`
-  wrote every view with its manifest (41 files, 579.6 MB, commit
-  64f0471), but the integration notes' hand-off figures are still
-  closure-14's, and `make top-views` and `make boundary-views` still fail
-  (below). Both levels pass `--release` on closure-15's build
-  (slice-release-2, top-release-2, 30 passed each, lock and record
-  included). The closure run itself ended
-  `closure: FAIL` on two steps (the top's record, renewed by top-record-3,
-  and the top's scan shift time-out, passed by scan-shift-top-2 after the
-  limit was raised); no single `make signoff` of the current commit has
-  passed end to end, since on this machine a whole run takes longer than a
-  working session and resumes by stage keys.
-- The top's setup at SS is +15.7 ps on closure-15 (closure-14: +38.3 ps),
-  on `raster_data[31]` into the raster port's register: above the flow's
-  +10 ps margin, so the ECO repaired hold alone. closure-16's ECO, with the
-  top's registers balanced to the slices' mean, read +36.8 ps, not signed
-  off.
+- Release 1.1 is not declared. closure-17's build signed off at both
+  levels in its closure run (`closure: PASS` at commit 4ba13e5), but
+  neither level has been through `--release` on it, its hand-off is not
+  in the integration notes (whose hand-off figures are still
+  closure-14's), and `make top-views` and `make boundary-views` still
+  fail or have not run (below). That closure run resumed by stage keys:
+  the slice's stages are closure-15's (its views step closure-16's), the
+  top's up to placement closure-15's, its tree and route were built at
+  commit c0da5d0, whose flow equals 4ba13e5's but for the ECO stage; on
+  this machine a whole run outlasts a working session.
+- The top's setup at SS: +21.7 ps in closure-17's ECO margins
+  (closure-15: +15.7 ps at sign-off; closure-14: +38.3 ps), above the
+  flow's +10 ps margin, so the ECO repaired hold alone.
 - The slice's `scan_en` net is a chain of about 50 buffers from the
   placement repair, each driving the next and about ten SE pins: 2.0 ns
   from the port to the last pin at SS (1.1 ns at FF), within the 10 ns
   shift period with 7.5 ns to spare, but no balanced tree.
-- `make top-views` fails on closure-15's hand-off (not run on a build
-  with the mend yet): the top's own ports
-  agree within 2.8 ps, but ports that reach a slice read up to 13.3 ps
-  (hold, `retire<k>_data`, SS) and 8.5 ps at TT better than flat timing
-  (none over 5 ps at FF), and `scan_en` reads 7.0 ps better for setup in
-  the shift mode at SS; the cause was not found (doc/integration.rst,
-  Hand-off views, gives closure-14's figures).
-- The mend of the boundary gap is not yet signed off. `make
-  boundary-views` failed on closure-15 both its 5 ps bound and the top
-  flow's 11 ps allowance (19.5 ps at `u_slice6/export_data[26]`, SS;
-  17,810 hold checks above the allowance, boundary-allowance-1). On
-  closure-16's ECO database, finished by hand outside the flow, it passes
-  the allowance and still fails the 5 ps bound (8.6 ps from
-  `u_slice3/wb_out_data[157]`, 6.7 ps into the slices; sign-off's one-view
-  reading up to 34.7 ps better for hold at SS). closure-16 itself stopped
-  in the top's ECO (above); closure-17 (top flow from the clock tree stage
-  at commit c0da5d0, allowance 9 ps) was running when this was written,
-  and the whole `make signoff` of that commit (both sign-offs, flat
-  timing, the `boundary-allowance` step), `make handoff`, `make top-views`
-  and `make boundary-views` on its build remain to be run. The residual
-  gap into the slices is the tree's landing (+2.1 ps at SS on closure-16)
-  and the slice pins' real slew, below the SDC driver's at which the
-  latency is written.
+- `make handoff` and `make top-views` were not run on closure-17's
+  build. On closure-15's hand-off `make top-views` failed: the top's own
+  ports agree within 2.8 ps, but ports that reach a slice read up to
+  13.3 ps (hold, `retire<k>_data`, SS) and 8.5 ps at TT better than flat
+  timing (none over 5 ps at FF), and `scan_en` reads 7.0 ps better for
+  setup in the shift mode at SS (doc/integration.rst, Hand-off views,
+  gives closure-14's figures). Whether the mend of the boundary gap
+  brings the ports into the slices back within 13.1 ps is not known.
+- `make boundary-views` still fails its own 5 ps bound on closure-17:
+  14,300 pin checks of the flow's reading are better than flat by more
+  than 5 ps, the worst 8.6 ps (hold from `u_slice3/wb_out_data[157]`,
+  SS); into the slices the most is 6.6 ps (`u_slice6/export_data[26]`),
+  with the reference registers' early arrival 7.7 ps apart at SS.
+  Sign-off's one-view reading is up to 34.8 ps better for hold at SS
+  (reported, not judged). The part from the slices is the views' own clock-to-output
+  modelling and has not moved since closure-14 (8.5 ps there); the
+  residual into the slices is the tree's landing and the slice pins' real
+  slew, below the SDC driver's at which the latency is written. The
+  closure run's `boundary-allowance` step, the same sessions judged
+  against the top flow's 9 ps allowance, passes.
+- flow/common/hold_vt.tcl repeats pad_hold's search for paths short of
+  hold (15 lines of flow/common/hold.tcl, found by the duplicates tool).
+  Folding the driver swap into pad_hold changes hold.tcl, an input of the
+  top's clock tree and route stages, so it waits for the next top build
+  from the clock tree stage.
 - The view-writing sessions' summary line reads `setup wns -2378.9` (top)
   and `-1505.2` (slice) at SS: written from the func constraints with
   `scan_en` free, it times the enable at the func period. The views are
