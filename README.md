@@ -216,9 +216,12 @@ Open:
   placement repair, each driving the next and about ten SE pins: 2.0 ns
   from the port to the last pin at SS (1.1 ns at FF), within the 10 ns
   shift period with 7.5 ns to spare, but no balanced tree.
-- `make handoff` and `make top-views` were not run on closure-17's
-  build. On closure-15's hand-off `make top-views` failed: the top's own
-  ports agree within 2.8 ps, but ports that reach a slice read up to
+- `make handoff` on closure-17's build wrote 44 files (577.8 MB, the
+  slice's register latency files now among them) with its manifest at
+  commit 4ba13e5; `make top-views` on that hand-off was running when
+  this was written, so it has no result yet. On closure-15's hand-off
+  `make top-views` failed: the top's own ports agree within 2.8 ps, but
+  ports that reach a slice read up to
   13.3 ps (hold, `retire<k>_data`, SS) and 8.5 ps at TT better than flat
   timing (none over 5 ps at FF), and `scan_en` reads 7.0 ps better for
   setup in the shift mode at SS (doc/integration.rst, Hand-off views,
